@@ -1,0 +1,112 @@
+=======================
+kudu-dde design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who saw only the requirements and the plan.
+They worked concrete cases through it, recomputed its budgets, and reported only faults they could show with a failing case.
+Each finding was checked against the plan, and the specification carries the fix.
+A second review of the fixed plan found cases S1 to S5.
+The figures in R2 and R3 come from small cycle models of the rules in the plan, not from RTL.
+
+The last column names the bench run, model or sign-off step that covers each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 10 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Outcome
+     - Covered by
+   * - R1
+     - One stream writes a single chunk and stops. The chunk closes in a bank with three free slots, the lanes took only full banks, and no probe, egress or descriptor followed.
+     - high
+     - A lane takes any closed chunk as soon as it is free, oldest first.
+     - Fixed
+     - ``latency``, ``one_stream``
+   * - R2
+     - With 15 interleaved streams, a chunk closes in a bank whose other slots are open and its stream needs a new slot. None is free, the flush (all 16 open) does not fire, and ingress waits for the combining time-out at almost every close.
+     - high
+     - Flush the oldest open chunk whenever a slot is needed and none is free. S3 replaced this. The wait is now for a closed chunk to drain, which the fix of R1 bounds.
+     - Fixed, then replaced by S3
+     - ``partial``, ``stall_recovery``
+   * - R3
+     - One stream at full rate with ``egress_tready`` low once for 250 to 300 cycles. With ingress first, ingress reopens the bank that egress drains and wins it in each cycle. The rate settles at 106 to 112 cycles per chunk, and at 351 instead of 256 with one lane.
+     - high
+     - A new fill bank only when all four of its slots have drained, and bank priority lanes, egress, ingress. The allocation rule stays, and S4 replaced the priority.
+     - Fixed, priority replaced by S4
+     - ``stall_recovery``, ``workload`` at one lane
+   * - R4
+     - C0 (LBA K, zeros) holds a bucket, C1 (LBA L, zeros) waits, and C2 (rewrite of L) probes first. Commits in probe-result order leave stale data in L, an in-order commit queue deadlocks when full, and a lost verify response stops all commits.
+     - high
+     - Sequence numbers and an in-flight LBA table, commit order per LBA only, egress in probe-result order, and a verify time-out. Egress in LBA order as well would deadlock when an older chunk hits the entry of a newer chunk of the same LBA.
+     - Fixed
+     - Murphi message model, ``ordering``, ``dedup``
+   * - R5
+     - ``egress_tready`` falls for two cycles mid-chunk with six words in the read pipeline. The skid register holds two, and four are lost.
+     - high
+     - 8-word output FIFO, and a read is issued only against a free entry.
+     - Fixed
+     - ``backpressure``
+   * - R6
+     - After 3 bank and 8 bucket bits, 85 fingerprint bits remain, which cannot share a 64-bit entry with a reference and an age.
+     - medium
+     - A 32-bit tag, 28-bit reference and 4-bit age. A false hit is expected about every 46 s at full rate, and the verify catches it.
+     - Fixed
+     - ``dedup``
+   * - R7
+     - A chunk hits an aliased entry and its verify fails, but a reference was allocated only on a miss.
+     - medium
+     - The ordering unit takes a fresh reference from the same allocator.
+     - Fixed
+     - ``dedup``
+   * - R8
+     - Insertion delay plus clock-to-Q seemed to overrun the 270 ps and 330 ps output budgets. The budgets count from the mean clock arrival at the port registers, so insertion does not use them, but the spread of those registers over a 430 um row must stay near 30 ps, and clock-to-Q is 76 to 93 ps rather than 55.
+     - medium
+     - ``clk`` enters at the south end of the west edge. The port registers get their own branch with at most one gating level, balanced within 30 ps. The core insertion delay is budgeted at 250 ps, and the stage budget uses 80 ps of clock-to-Q.
+     - Fixed
+     - sign-off timing
+   * - R9
+     - A 20 um middle band holding four lanes (about 4,760 um²), the crossbar and the ring node is 64 to 80% full between the macro rows, with about 960 wires against 690 tracks.
+     - medium
+     - A 30 um middle band, the ring node at the west end of the table row, and the ordering unit at the east end of the buffer row.
+     - Fixed
+     - floorplan check
+   * - R10
+     - ``COMBINE_TIMEOUT`` is written over the ring and ``rst_n`` alone is pulsed. The engine runs with the reset value while a ring read returns the written one.
+     - medium
+     - After either reset ends, the ring side sends all configuration registers across again, and ``ingress_tready`` stays low until it has finished.
+     - Fixed
+     - ``resets``, ``ring``
+   * - S1
+     - References repeat after 2\ :sup:`28` allocations and after each ``rst_n`` while stored data still depend on them. A back end that kept references in its LBA map would point an LBA at another chunk.
+     - high
+     - A reference is a temporary name. The back end binds it to the address where it stores the chunk, keeps only that address in its LBA map, and accepts reuse. A stale table entry then only gives a verify mismatch, and the chunk commits as unique.
+     - Accepted, rule in the specification
+     - None, it is a rule for the back end
+   * - S2
+     - A chunk passes its verify against a stored chunk, and the back end reclaims that stored chunk before the reference descriptor arrives.
+     - high
+     - A passing verify obliges the back end to hold the stored chunk until the descriptor of the verify chunk arrives. A unique chunk is held likewise from egress to its descriptor.
+     - Accepted
+     - Murphi message model, with reclaiming
+   * - S3
+     - After an output stall, closed chunks hold the slots, and the R2 flush split each new sector into a partial chunk.
+     - high
+     - Flush only when all 16 slots are open. Otherwise the sector waits for a closed chunk to drain.
+     - Accepted
+     - ``stall_recovery``
+   * - S4
+     - With lanes ahead of ingress, the lanes read a closed chunk in the bank that ingress still fills, so ingress stalls at every close and the rotation never forms. One stream runs at 105 cycles per chunk.
+     - high
+     - Each bank serves egress, then ingress, then the lanes, and a lane request that has waited 256 cycles goes first.
+     - Accepted
+     - ``one_stream``, ``workload``
+   * - S5
+     - After ``rst_n`` or a verify time-out, a late response carries a tag that a new chunk can have, and a late match commits a reference that was never compared.
+     - high
+     - The tag carries an epoch made of the reset epoch (raised by the ring side at each ``rst_n``) and the time-out epoch (raised at each time-out), beside the sequence number. Responses of other epochs are discarded and counted in ``STATUS.late_response``.
+     - Accepted
+     - ``dedup``, ``resets``
