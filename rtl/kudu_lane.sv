@@ -33,44 +33,54 @@ module kudu_lane
   localparam logic [63:0] CRC64_POLY = 64'hC96C5795D7870F42;
   localparam logic [31:0] CRC32_POLY = 32'h82F63B78;
 
-  logic                          idle_q;
   logic [SLOT_W-1:0]             slot_q;
   logic [WORD_W:0]               request_count_q;
   logic                          read_valid_q;
   logic [WORD_W-1:0]             read_word_q;
+  logic [1:0]                    open_chunks_q;
   logic [2:0]                    reserved_q;
   logic [1:0]                    filled_q;
   logic [1:0]                    write_index_q;
   logic [1:0]                    head_index_q;
   logic [1:0]                    quarter_q;
   logic [WORD_W-1:0]             digest_word_q;
+  logic [SLOT_W-1:0]             digest_slot_q;
   logic                          digest_valid_q;
   logic                          digest_last_q;
+  logic                          crc_held_q;
   logic                          probe_valid_q;
+  logic [FP_W-1:0]               probe_fingerprint_q;
+  logic [SLOT_W-1:0]             probe_slot_q;
   logic [DATA_W-1:0]             word_q [ENTRIES];
   logic [QUARTER_W-1:0]          quarter_data_q;
   logic [63:0]                   crc64_q;
   logic [31:0]                   crc32_q;
 
   logic start_fire;
-  logic probe_fire;
+  logic reads_done;
   logic head_present;
   logic head_done;
   logic raise;
+  logic finish;
+  logic probe_direct;
+  logic probe_transfer;
+  logic probe_load;
 
-  assign start_fire = start_valid && idle_q;
-  assign probe_fire = probe_valid_q && probe_ready;
+  // Take a new chunk once the last request of the current one has gone.
+  // A chunk still being digested needs the probe register free when it
+  // ends, and an idle lane needs one of the probe and CRC registers free,
+  // so the digest never has to wait for the table.
+  assign reads_done = request_count_q[WORD_W] && !read_valid_q;
+  assign start_ready = reads_done && !(probe_valid_q && crc_held_q)
+                    && !(open_chunks_q != 2'd0 && (probe_valid_q || crc_held_q));
+  assign start_fire = start_valid && start_ready;
 
-  // dispatch and slot
+  // dispatch slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_q <= 1'b1;
       slot_q <= '0;
     end else if (start_fire) begin
-      idle_q <= 1'b0;
       slot_q <= start_slot;
-    end else if (probe_fire) begin
-      idle_q <= 1'b1;
     end
   end
 
@@ -99,6 +109,17 @@ module kudu_lane
       end else if (read_ready) begin
         read_valid_q <= 1'b0;
       end
+    end
+  end
+
+  // chunks started and not yet digested
+  assign finish = digest_valid_q && digest_last_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_chunks_q <= '0;
+    end else begin
+      open_chunks_q <= open_chunks_q + {1'b0, start_fire} - {1'b0, finish};
     end
   end
 
@@ -131,6 +152,15 @@ module kudu_lane
     end
   end
 
+  // Take the slot for the probe when word 0 reaches the head. By then the
+  // previous chunk has left the CRC, and the next start is at least 60
+  // words away.
+  always_ff @(posedge clk) begin
+    if (head_present && digest_word_q == 6'd0) begin
+      digest_slot_q <= slot_q;
+    end
+  end
+
   // word buffer entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic              entry_clk;
@@ -158,7 +188,7 @@ module kudu_lane
 
   kudu_clock_gate u_quarter_gate (
     .clk         (clk),
-    .enable      (!idle_q),
+    .enable      (head_present),
     .test_enable (scan_en),
     .gated_clk   (quarter_clk)
   );
@@ -170,6 +200,7 @@ module kudu_lane
   // fold 16 bytes into both CRCs
   logic [63:0] crc64_next;
   logic [31:0] crc32_next;
+  logic        crc_clear;
   logic        crc_enable;
   logic        crc_clk;
 
@@ -193,7 +224,15 @@ module kudu_lane
     .next_state (crc32_next)
   );
 
-  assign crc_enable = !rst_n || start_fire || digest_valid_q;
+  // A finished fingerprint goes straight to a free probe register and
+  // the CRC starts over at once. If a probe is still waiting, the CRC
+  // holds the result and hands it over the cycle after that probe leaves.
+  assign probe_direct = finish && !probe_valid_q;
+  assign probe_transfer = crc_held_q && !probe_valid_q;
+  assign probe_load = probe_direct || probe_transfer;
+
+  assign crc_clear = !rst_n || probe_load;
+  assign crc_enable = crc_clear || digest_valid_q;
 
   kudu_clock_gate u_crc_gate (
     .clk         (clk),
@@ -203,7 +242,7 @@ module kudu_lane
   );
 
   always_ff @(posedge crc_clk) begin
-    if (!rst_n || start_fire) begin
+    if (crc_clear) begin
       crc64_q <= '0;
       crc32_q <= '0;
     end else begin
@@ -212,23 +251,46 @@ module kudu_lane
     end
   end
 
-  // probe
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_held_q <= 1'b0;
+    end else if (finish && probe_valid_q) begin
+      crc_held_q <= 1'b1;
+    end else if (probe_transfer) begin
+      crc_held_q <= 1'b0;
+    end
+  end
+
+  // probe register
+  logic probe_clk;
+
+  kudu_clock_gate u_probe_gate (
+    .clk         (clk),
+    .enable      (probe_load),
+    .test_enable (scan_en),
+    .gated_clk   (probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    probe_fingerprint_q <= probe_direct ? {crc64_next, crc32_next} : {crc64_q, crc32_q};
+    probe_slot_q <= digest_slot_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       probe_valid_q <= 1'b0;
-    end else if (digest_last_q) begin
+    end else if (probe_load) begin
       probe_valid_q <= 1'b1;
     end else if (probe_ready) begin
       probe_valid_q <= 1'b0;
     end
   end
 
-  assign start_ready = idle_q;
   assign read_valid = read_valid_q;
   assign read_slot = slot_q;
   assign read_word = read_word_q;
   assign probe_valid = probe_valid_q;
-  assign probe_fingerprint = {crc64_q, crc32_q};
-  assign probe_slot = slot_q;
+  assign probe_fingerprint = probe_fingerprint_q;
+  assign probe_slot = probe_slot_q;
 
 endmodule

@@ -39,6 +39,7 @@ module kudu_table
   localparam int ENTRY_W = 64;
   localparam int ROW_W = WAYS * ENTRY_W;
   localparam int BANK_W = $clog2(TABLE_BANKS);
+  localparam int LANE_W = $clog2(NUM_LANES);
   localparam int REF_LSB = ENTRY_TAG_W;
   localparam int AGE_LSB = ENTRY_TAG_W + REF_W;
 
@@ -61,9 +62,7 @@ module kudu_table
   // per-bank state at the crossbar
   logic [TABLE_BANKS-1:0]                   bank_busy_q;
   logic [TABLE_BANKS-1:0]                   request_valid_q;
-  logic [TABLE_BANKS-1:0][BUCKET_W-1:0]     request_bucket_q;
-  logic [TABLE_BANKS-1:0][ENTRY_TAG_W-1:0]  request_tag_q;
-  logic [TABLE_BANKS-1:0][SLOT_W-1:0]       request_slot_q;
+  logic [TABLE_BANKS-1:0][LANE_W-1:0]       granted_lane_q;
   logic [TABLE_BANKS-1:0][7:0]              elapsed_q;
   logic [TABLE_BANKS-1:0]                   taken_q;
 
@@ -85,7 +84,8 @@ module kudu_table
 
   // decode the bank of each probe
   logic [TABLE_BANKS-1:0][NUM_LANES-1:0] bank_request;
-  logic [TABLE_BANKS-1:0][NUM_LANES-1:0] grant;
+  logic [TABLE_BANKS-1:0][NUM_LANES-1:0] select;
+  logic [TABLE_BANKS-1:0]                bank_blocked;
   logic [TABLE_BANKS-1:0]                bank_grant;
 
   always_comb begin
@@ -98,8 +98,6 @@ module kudu_table
 
   // Grant the lowest lane. A lane probes at most once per chunk, so a
   // rotating priority would not change the waiting time in practice.
-  logic [TABLE_BANKS-1:0][NUM_LANES-1:0] select;
-
   always_comb begin
     for (int t = 0; t < TABLE_BANKS; t++) begin
       logic claimed;
@@ -108,8 +106,8 @@ module kudu_table
         select[t][l] = bank_request[t][l] && !claimed;
         claimed = claimed || bank_request[t][l];
       end
-      grant[t] = (bank_busy_q[t] || clearing_q) ? '0 : select[t];
-      bank_grant[t] = |grant[t];
+      bank_blocked[t] = bank_busy_q[t] || clearing_q;
+      bank_grant[t] = (|bank_request[t]) && !bank_blocked[t];
     end
   end
 
@@ -117,29 +115,7 @@ module kudu_table
     for (int l = 0; l < NUM_LANES; l++) begin
       probe_ready[l] = 1'b0;
       for (int t = 0; t < TABLE_BANKS; t++) begin
-        probe_ready[l] = probe_ready[l] || grant[t][l];
-      end
-    end
-  end
-
-  // Steer the request fields by the lane priority alone. The gate loads
-  // them only on a grant, so the busy flag stays off this path.
-  logic [TABLE_BANKS-1:0][BUCKET_W-1:0]     grant_bucket;
-  logic [TABLE_BANKS-1:0][ENTRY_TAG_W-1:0]  grant_tag;
-  logic [TABLE_BANKS-1:0][SLOT_W-1:0]       grant_slot;
-  logic [TABLE_BANKS-1:0][7:0]              grant_elapsed;
-
-  always_comb begin
-    for (int t = 0; t < TABLE_BANKS; t++) begin
-      grant_bucket[t] = '0;
-      grant_tag[t] = '0;
-      grant_slot[t] = '0;
-      grant_elapsed[t] = '0;
-      for (int l = 0; l < NUM_LANES; l++) begin
-        grant_bucket[t] = grant_bucket[t] | ({BUCKET_W{select[t][l]}} & probe_fingerprint[l][BANK_W +: BUCKET_W]);
-        grant_tag[t] = grant_tag[t] | ({ENTRY_TAG_W{select[t][l]}} & probe_fingerprint[l][BANK_W+BUCKET_W +: ENTRY_TAG_W]);
-        grant_slot[t] = grant_slot[t] | ({SLOT_W{select[t][l]}} & probe_slot[l]);
-        grant_elapsed[t] = grant_elapsed[t] | ({8{select[t][l]}} & lane_elapsed[l]);
+        probe_ready[l] = probe_ready[l] || (select[t][l] && !bank_blocked[t]);
       end
     end
   end
@@ -166,6 +142,62 @@ module kudu_table
   always_ff @(posedge clk) begin
     for (int l = 0; l < NUM_LANES; l++) begin
       lane_age_q[l] <= lane_elapsed[l] + {7'd0, lane_elapsed[l] != 8'hFF};
+    end
+  end
+
+  // Register the fields of every offered probe by lane, and the winning
+  // lane by bank. The bank picks its fields one cycle after the grant,
+  // from registers, which keeps the wide steering off the grant path.
+  logic [NUM_LANES-1:0][BUCKET_W-1:0]     lane_bucket_q;
+  logic [NUM_LANES-1:0][ENTRY_TAG_W-1:0]  lane_tag_q;
+  logic [NUM_LANES-1:0][SLOT_W-1:0]       lane_slot_q;
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    logic                    lane_clk;
+    logic [BUCKET_W-1:0]     bucket_q;
+    logic [ENTRY_TAG_W-1:0]  tag_q;
+    logic [SLOT_W-1:0]       slot_q;
+
+    kudu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (probe_valid[l]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      bucket_q <= probe_fingerprint[l][BANK_W +: BUCKET_W];
+      tag_q <= probe_fingerprint[l][BANK_W+BUCKET_W +: ENTRY_TAG_W];
+      slot_q <= probe_slot[l];
+    end
+
+    assign lane_bucket_q[l] = bucket_q;
+    assign lane_tag_q[l] = tag_q;
+    assign lane_slot_q[l] = slot_q;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TABLE_BANKS; t++) begin
+      granted_lane_q[t] <= '0;
+      for (int l = NUM_LANES - 1; l >= 0; l--) begin
+        if (bank_request[t][l]) begin
+          granted_lane_q[t] <= LANE_W'(l);
+        end
+      end
+    end
+  end
+
+  logic [TABLE_BANKS-1:0][BUCKET_W-1:0]     request_bucket;
+  logic [TABLE_BANKS-1:0][ENTRY_TAG_W-1:0]  request_tag;
+  logic [TABLE_BANKS-1:0][SLOT_W-1:0]       request_slot;
+  logic [TABLE_BANKS-1:0][7:0]              request_elapsed;
+
+  always_comb begin
+    for (int t = 0; t < TABLE_BANKS; t++) begin
+      request_bucket[t] = lane_bucket_q[granted_lane_q[t]];
+      request_tag[t] = lane_tag_q[granted_lane_q[t]];
+      request_slot[t] = lane_slot_q[granted_lane_q[t]];
+      request_elapsed[t] = lane_age_q[granted_lane_q[t]];
     end
   end
 
@@ -224,30 +256,15 @@ module kudu_table
     end
   end
 
-  for (genvar t = 0; t < TABLE_BANKS; t++) begin : g_request
-    logic request_clk;
-
-    kudu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bank_grant[t]),
-      .test_enable (scan_en),
-      .gated_clk   (request_clk)
-    );
-
-    always_ff @(posedge request_clk) begin
-      request_bucket_q[t] <= grant_bucket[t];
-      request_tag_q[t] <= grant_tag[t];
-      request_slot_q[t] <= grant_slot[t];
-    end
-  end
-
-  // carry the probe time with the bank
+  // Start the bank count one cycle after the grant from the lane count,
+  // which has moved on by one, to keep the count off the grant path. No
+  // result can be taken in that cycle, so the reported latency is the same.
   always_ff @(posedge clk) begin
     for (int t = 0; t < TABLE_BANKS; t++) begin
       if (!rst_n) begin
         elapsed_q[t] <= '0;
-      end else if (bank_grant[t]) begin
-        elapsed_q[t] <= grant_elapsed[t];
+      end else if (request_valid_q[t]) begin
+        elapsed_q[t] <= request_elapsed[t];
       end else if (bank_busy_q[t] && elapsed_q[t] != 8'hFF) begin
         elapsed_q[t] <= elapsed_q[t] + 8'd1;
       end
@@ -385,7 +402,7 @@ module kudu_table
         end else if (request_valid_q[t]) begin
           macro_enable_q <= 1'b1;
           macro_write_q <= 1'b0;
-          macro_address_q <= request_bucket_q[t];
+          macro_address_q <= request_bucket[t];
         end else if (insert) begin
           macro_enable_q <= 1'b1;
           macro_write_q <= 1'b1;
@@ -415,8 +432,8 @@ module kudu_table
     );
 
     always_ff @(posedge probe_clk) begin
-      tag_q <= request_tag_q[t];
-      slot_q <= request_slot_q[t];
+      tag_q <= request_tag[t];
+      slot_q <= request_slot[t];
     end
 
     // macros, ways 0 and 1 in half 0, ways 2 and 3 in half 1
