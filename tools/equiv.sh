@@ -1,0 +1,59 @@
+#!/bin/bash
+# kudu_dde equivalence of the synthesized netlist with the RTL
+# Usage: tools/equiv.sh BUILD_DIR THREADS RTL_FILES...
+set -euo pipefail
+
+build_dir=$(realpath "$1")
+threads=$2
+shift 2
+work=$build_dir/equiv
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# Write the reference, with the macros and cells as boxes
+echo "equivalence: writing the reference"
+libs=()
+for lib in $SLOW_LIB_FILES $MACRO_LIB_FILES; do
+  libs+=(--lib "$lib")
+done
+gatesyn ref --top kudu_dde "${libs[@]}" --threads "$threads" -o "$work/in/ref.v" \
+  --findings "$work/findings.txt" "$@" > "$work/ref.log" 2>&1
+
+# Copy the netlist and its hints one folder below the job, which the checker needs
+cp "$build_dir/synth/kudu_dde.v" "$work/in/netlist.v"
+cp -r "$build_dir/synth/hints" "$work/in/hints"
+
+# Write the job
+# With two clocks the pulse rule cannot hold, so it is off and crossings are left to sign-off.
+liberty=$(printf "'%s', " $SLOW_LIB_FILES $MACRO_LIB_FILES)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: kudu_dde
+verilog_design2_top: kudu_dde
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk, ring_clk]
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+clock_gates: as_enables
+control_rule: off
+hints: ['in/hints']
+threads: $threads
+budget_wall_s: 1800
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+# Run the proof; only exit 0 passes
+echo "equivalence: proving $build_dir/synth/kudu_dde.v"
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+echo "equivalence: exit $status"
+exit $status

@@ -1,0 +1,15 @@
+# Tool calls
+
+THREADS ?= 8
+export SYNTH_THREADS = $(THREADS)
+
+# Synthesis
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+synth_run = gatesyn tools/synth.tcl
+
+# Layout, which takes OpenROAD's command line and Tcl
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+layout_run = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# Equivalence of the synthesized netlist with the RTL
+equiv_run = tools/equiv.sh
