@@ -1,0 +1,107 @@
+# kudu_dde build
+
+BUILD_DIR ?= build/kudu_dde
+FUNC_SDC = constraints/kudu_dde.func.sdc
+
+include tools/tools.mk
+include flow/config.mk
+
+export BUILD_DIR
+export FUNC_SDC
+
+# RTL sources, in the order design.json lists them
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+.PHONY: all synth floorplan macros pins grid scan place resize equiv report image early check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: resize
+
+stamps = $(BUILD_DIR)/stamps
+logs = $(BUILD_DIR)/logs
+
+$(stamps) $(logs):
+	mkdir -p $@
+
+# Content stamps
+# A stamp holds the sums of a stage's files and the values of its settings. It is rewritten only when these change, so
+# a stage runs again when the content of its inputs changes, never because a file was only touched.
+define stamp
+$(stamps)/$(1).sha: $(2) FORCE | $(stamps)
+	@{ sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';) } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $(1)"; fi
+endef
+
+layout_common = flow/common.tcl
+
+$(eval $(call stamp,synth,tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),SYNTH_VERSION SLOW_LIB_FILES MACRO_LIB_FILES \
+  SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT))
+$(eval $(call stamp,floorplan,$(layout_common) flow/floorplan.tcl $(BUILD_DIR)/synth/kudu_dde.v,LAYOUT_VERSION \
+  TECH_LEF SC_LEF ADDITIONAL_LEFS CORE_UTILIZATION CORE_ASPECT_RATIO CELL_AREA_ESTIMATE CORE_MARGIN PLACE_SITE))
+$(eval $(call stamp,macros,$(layout_common) flow/macros.tcl $(BUILD_DIR)/1_floorplan.odb,SOUTH_BAND_HEIGHT MACRO_CHANNEL \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y))
+$(eval $(call stamp,pins,$(layout_common) flow/pins.tcl $(BUILD_DIR)/2_macros.odb,IO_PLACER_H IO_PLACER_V SOUTH_PIN_PITCH \
+  WEST_PIN_PITCH PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS))
+$(eval $(call stamp,grid,$(layout_common) flow/grid.tcl $(BUILD_DIR)/3_pins.odb,TAP_CELL_NAME TAPCELL_DISTANCE \
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS))
+$(eval $(call stamp,scan,$(layout_common) flow/scan.tcl $(BUILD_DIR)/4_grid.odb,SCAN_FLOP_MAP))
+$(eval $(call stamp,place,$(layout_common) flow/place.tcl $(FUNC_SDC) $(BUILD_DIR)/5_scan.odb,PLACE_DENSITY \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS))
+$(eval $(call stamp,resize,$(layout_common) flow/resize.tcl $(FUNC_SDC) $(BUILD_DIR)/6_place.odb,DONT_USE_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
+
+# Synthesis
+synth: $(BUILD_DIR)/synth/kudu_dde.v
+$(BUILD_DIR)/synth/kudu_dde.v: $(stamps)/synth.sha | $(logs)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	$(synth_run) $(BUILD_DIR)/synth $(FUNC_SDC) $(RTL_FILES) > $(logs)/0_synth.log 2>&1 || { tail -30 $(logs)/0_synth.log; exit 1; }
+	@grep -i "cells" $(BUILD_DIR)/synth/synth_results.txt | head -5
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(1): $(BUILD_DIR)/$(2).odb
+$(BUILD_DIR)/$(2).odb: $(stamps)/$(1).sha | $(logs)
+	@echo "layout: $(1)"
+	$(layout_run) -log $(logs)/$(2).log flow/$(1).tcl > /dev/null 2>&1 || { tail -30 $(logs)/$(2).log; exit 1; }
+endef
+$(eval $(call layout_stage,floorplan,1_floorplan))
+$(eval $(call layout_stage,macros,2_macros))
+$(eval $(call layout_stage,pins,3_pins))
+$(eval $(call layout_stage,grid,4_grid))
+$(eval $(call layout_stage,scan,5_scan))
+$(eval $(call layout_stage,place,6_place))
+$(eval $(call layout_stage,resize,7_resize))
+
+# Equivalence of the synthesized netlist with the RTL
+equiv: $(BUILD_DIR)/synth/kudu_dde.v
+	$(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
+
+# Timing, congestion and flavour report of the placed design
+report: $(BUILD_DIR)/7_resize.odb
+	$(layout_run) -log $(logs)/report.log flow/report.tcl > /dev/null 2>&1 || { tail -30 $(logs)/report.log; exit 1; }
+	@grep -A12 "^worst slack max" $(logs)/report.log
+	@grep -A3 "Final congestion report" $(logs)/report.log || true
+
+# Picture of the placed layout
+image: $(BUILD_DIR)/kudu_dde_placed.png
+$(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/7_resize.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -log $(logs)/image.log flow/image.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(logs)/image.log; exit 1; }
+	@echo "picture: $@"
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD_DIR)/7_resize.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/7_resize.def --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Constraints and taps on the placed design
+early: $(BUILD_DIR)/7_resize.odb
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --early $(BUILD_DIR)/7_resize.def --out $(BUILD_DIR)/signoff_early
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,73 @@
+# kudu_dde flow settings
+
+# Platform
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Libraries: LVT is the base flavour, SLVT is allowed up to a quarter of the cells
+lib_dir = $(PLATFORM_DIR)/lib/NLDM
+vt_libs = $(foreach vt,$(1),$(lib_dir)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(lib_dir)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(lib_dir)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+export SLOW_LIB_FILES = $(call vt_libs,LVT SLVT,SS)
+export FAST_LIB_FILES = $(call vt_libs,LVT SLVT,FF)
+export MACRO_LIB_FILES = $(lib_dir)/fakeram_256x128.lib $(lib_dir)/fakeregfile_64x64.lib
+
+# Synthesis
+# The small x1p and xp sizes crowd the pins, and DFFHQx4 has no scan twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF* DFFASRHQN* DFFL* DHLx* DLLx*
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
+
+# Floorplan
+# The core is sized from the placed cell area of the first full-size pass (18,993 um2 with scan flops and
+# repair buffers), plus about 8% for the clock tree and hold buffers, not from the synthesized netlist.
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 0.5
+export CELL_AREA_ESTIMATE = 20500
+export CORE_MARGIN = 2.16
+export PLACE_SITE = asap7sc7p5t
+
+# Macro placement
+export SOUTH_BAND_HEIGHT = 22
+export MACRO_CHANNEL = 15.12
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ORIENTATIONS = R0 MY
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export SOUTH_PIN_PITCH = 0.32
+export WEST_PIN_PITCH = 0.48
+
+# Taps and power grid
+# Each strap set is width, spacing, pitch and offset in um, for a VDD and VSS pair. M7 only links M6 to the mesh.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
+export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PDN_M7_STRAPS = 0.288 0.096 21.6 2.7
+export PDN_M8_STRAPS = 1.6 1.0 10.8 2.0
+export PDN_M9_STRAPS = 1.6 1.0 10.8 2.0
+
+# Scan
+export SCAN_FLOP_MAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
+export SCAN_CHAINS = 24
+
+# Placement
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
