@@ -16,7 +16,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize equiv report image early check-floorplan clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize equiv report image early check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -102,6 +102,18 @@ check-floorplan: $(BUILD_DIR)/7_resize.odb
 # Constraints and taps on the placed design
 early: $(BUILD_DIR)/7_resize.odb
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --early $(BUILD_DIR)/7_resize.def --out $(BUILD_DIR)/signoff_early
+
+# Continuous integration
+# The function checks, the reference model, the flow at full size as far as it goes, the floorplan check,
+# the early sign-off on the placed design and equivalence of the synthesized netlist.
+ci:
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_function
+	python3 model/kudu_model.py
+	$(MAKE) resize
+	$(MAKE) report
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD_DIR)

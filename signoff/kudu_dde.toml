@@ -1,0 +1,50 @@
+include = "signoff/kudu_dde.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kudu_dde/synth/kudu_dde.v"
+def = "build/kudu_dde/final.def"
+gds = "build/kudu_dde/final.gds"
+
+# Ports that the specification gives no budget: clocks, resets, scan and mode pins
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kudu_dde.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kudu_dde.shift.sdc"]
+
+# Macro simulation models with the pins of their LEF views
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
