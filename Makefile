@@ -53,6 +53,15 @@ $(eval $(call stamp,place,$(layout_common) flow/place.tcl $(FUNC_SDC) $(BUILD_DI
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS))
 $(eval $(call stamp,resize,$(layout_common) flow/resize.tcl $(FUNC_SDC) $(BUILD_DIR)/6_place.odb,DONT_USE_CELLS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER))
+$(eval $(call stamp,stitch,$(layout_common) flow/stitch.tcl $(FUNC_SDC) $(BUILD_DIR)/7_resize.odb,SCAN_CHAINS \
+  SCAN_BAND_HEIGHT SCAN_PORT_BUFFER SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_TRUNK_BUFFER \
+  SCAN_ENABLE_TRUNK_FANOUT))
+layout_corners = flow/corners.tcl
+$(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
+  CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_SLACK_MARGIN))
+$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN \
+  FILL_CELLS ROUTE_TIME_LIMIT))
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/kudu_dde.v
@@ -75,6 +84,9 @@ $(eval $(call layout_stage,grid,4_grid))
 $(eval $(call layout_stage,scan,5_scan))
 $(eval $(call layout_stage,place,6_place))
 $(eval $(call layout_stage,resize,7_resize))
+$(eval $(call layout_stage,stitch,8_stitch))
+$(eval $(call layout_stage,cts,9_cts))
+$(eval $(call layout_stage,route,10_route))
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD_DIR)/synth/kudu_dde.v

@@ -71,3 +71,30 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan stitching
+# Chains run as a serpentine through bands of eight rows, in strips of equal flop count from west to east.
+export SCAN_BAND_HEIGHT = 2.16
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_BUFFER = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_FANOUT = 32
+export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_TRUNK_FANOUT = 8
+
+# Clock trees
+# Clock wires are estimated on M5, which has 19 ohm/um, against the platform's 51 for every clock wire.
+# SLVT buffers and clusters of 64 took the slow-corner insertion delay from about 530 to 400 ps.
+export CTS_WIRE_LAYER = M5
+export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+export CTS_MAX_SKEW = 30
+export CTS_CLUSTER_SIZE = 64
+export SRAM_CLOCK_LEAD = 60
+export SRAM_CLOCK_REACH = 40
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFER_DELAY = 20
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export ROUTE_TIME_LIMIT = 3000

@@ -1,0 +1,31 @@
+# kudu_dde two-corner set-up
+
+set build_dir $::env(BUILD_DIR)
+
+# Read the slow and fast libraries, macros last in each
+define_corners slow fast
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty -corner fast $lib
+}
+
+# Save a stage as a database and as DEF
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  puts "saved $name"
+}
+
+# Load a stage, with port budgets from the tree once it is built and clock wires on the tree's layer
+proc load_stage {name {tree_built 1}} {
+  read_db $::build_dir/$name.odb
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(FUNC_SDC)
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
