@@ -88,8 +88,8 @@ set_output_delay {*}$main_edge 0 [get_ports $main_scan_out]
 set_output_delay {*}$ring_edge 0 [get_ports {scan_out[23]}]
 
 # Resets
-set_input_delay {*}$main_edge 0 [get_ports rst_n]
-set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+# The resets carry no input delay, because they are asynchronous to both clocks. An input delay at the mean
+# arrival would also add the clock tree's insertion delay to a path that the bound below already covers.
 # rst_n is asynchronous, and with the test bypass closed only the first stage of its synchronizer samples it.
 # Bound its flight to one clk period and drop the hold check.
 set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_n]

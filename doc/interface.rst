@@ -576,14 +576,16 @@ Addresses that are not listed, including addresses that are not a multiple of 4,
 Bits not listed read as zero and ignore writes.
 A ``STATUS`` bit is cleared by writing 1 to it.
 
-``STATUS``, the counters and the latency registers live in the main domain.
+The counters and the latency registers live in the main domain and clear on ``rst_n``.
 The ring side keeps a copy that is refreshed continuously, and a read returns a copy at most 2 us old.
-A ``STATUS`` write is sent to the main domain, so a read soon after it can still show the bits set.
-The counters, ``STATUS`` and the latency registers clear on ``rst_n``.
+The main domain sends each event flag across with the copy, and the ring side sets the ``STATUS`` bit.
+``STATUS`` bits are held on the ring side, so they survive ``rst_n`` and clear only when written with 1 or on ``ring_rst_n``.
 
 ``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT`` and ``EPOCH`` live in the ring domain and are sent to the main domain.
 A write to ``COMBINE_TIMEOUT`` or ``VERIFY_TIMEOUT`` takes effect in the engine within 16 ``ring_clk`` cycles after the last byte of the packet.
 Until then the engine keeps using the value it holds.
+A new ``COMBINE_TIMEOUT`` applies to an open chunk from the next beat written to it.
+A chunk that is already idle keeps counting down from the value loaded at its last write, so it closes no later than that value allows.
 
 Resets at the ports
 ===================
