@@ -25,37 +25,37 @@ The last column names the bench run, model or sign-off step that covers each cas
      - high
      - A lane takes any closed chunk as soon as it is free, oldest first.
      - Fixed
-     - ``latency``, ``one_stream``
+     - ``single`` (one chunk alone), ``latency``
    * - R2
      - With 15 interleaved streams, a chunk closes in a bank whose other slots are open and its stream needs a new slot. None is free, the flush (all 16 open) does not fire, and ingress waits for the combining time-out at almost every close.
      - high
      - Flush the oldest open chunk whenever a slot is needed and none is free. S3 replaced this. The wait is now for a closed chunk to drain, which the fix of R1 bounds.
      - Fixed, then replaced by S3
-     - ``partial``, ``stall_recovery``
+     - ``partial`` (20 streams, flush rule)
    * - R3
      - One stream at full rate with ``egress_tready`` low once for 250 to 300 cycles. With ingress first, ingress reopens the bank that egress drains and wins it in each cycle. The rate settles at 106 to 112 cycles per chunk, and at 351 instead of 256 with one lane.
      - high
      - A new fill bank only when all four of its slots have drained, and bank priority lanes, egress, ingress. The allocation rule stays, and S4 replaced the priority.
      - Fixed, priority replaced by S4
-     - ``stall_recovery``, ``workload`` at one lane
+     - ``workload`` and ``single`` (output stall, then the rate is measured again)
    * - R4
      - C0 (LBA K, zeros) holds a bucket, C1 (LBA L, zeros) waits, and C2 (rewrite of L) probes first. Commits in probe-result order leave stale data in L, an in-order commit queue deadlocks when full, and a lost verify response stops all commits.
      - high
      - Sequence numbers and an in-flight LBA table, commit order per LBA only, egress in probe-result order, and a verify time-out. Egress in LBA order as well would deadlock when an older chunk hits the entry of a newer chunk of the same LBA.
      - Fixed
-     - Murphi message model, ``ordering``, ``dedup``
+     - Murphi message model, ``order`` (C0, C1, C2), ``timeout`` (withheld response)
    * - R5
      - ``egress_tready`` falls for two cycles mid-chunk with six words in the read pipeline. The skid register holds two, and four are lost.
      - high
      - 8-word output FIFO, and a read is issued only against a free entry.
      - Fixed
-     - ``backpressure``
+     - ``order`` (two-cycle drops at every word position), ``random``
    * - R6
      - After 3 bank and 8 bucket bits, 85 fingerprint bits remain, which cannot share a 64-bit entry with a reference and an age.
      - medium
      - A 32-bit tag, 28-bit reference and 4-bit age. A false hit is expected about every 46 s at full rate, and the verify catches it.
      - Fixed
-     - ``dedup``
+     - ``dedup`` (two fingerprints equal in bits 42:0)
    * - R7
      - A chunk hits an aliased entry and its verify fails, but a reference was allocated only on a miss.
      - medium
@@ -79,7 +79,7 @@ The last column names the bench run, model or sign-off step that covers each cas
      - medium
      - After either reset ends, the ring side sends all configuration registers across again, and ``ingress_tready`` stays low until it has finished.
      - Fixed
-     - ``resets``, ``ring``
+     - ``reset``, ``sweep``
    * - S1
      - References repeat after 2\ :sup:`28` allocations and after each ``rst_n`` while stored data still depend on them. A back end that kept references in its LBA map would point an LBA at another chunk.
      - high
@@ -97,16 +97,16 @@ The last column names the bench run, model or sign-off step that covers each cas
      - high
      - Flush only when all 16 slots are open. Otherwise the sector waits for a closed chunk to drain.
      - Accepted
-     - ``stall_recovery``
+     - ``partial`` (flush rule), ``workload`` (output stall)
    * - S4
      - With lanes ahead of ingress, the lanes read a closed chunk in the bank that ingress still fills, so ingress stalls at every close and the rotation never forms. One stream runs at 105 cycles per chunk.
      - high
      - Each bank serves egress, then ingress, then the lanes, and a lane request that has waited 256 cycles goes first.
      - Accepted
-     - ``one_stream``, ``workload``
+     - ``single``, ``workload``
    * - S5
      - After ``rst_n`` or a verify time-out, a late response carries a tag that a new chunk can have, and a late match commits a reference that was never compared.
      - high
      - The tag carries an epoch made of the reset epoch (raised by the ring side at each ``rst_n``) and the time-out epoch (raised at each time-out), beside the sequence number. Responses of other epochs are discarded and counted in ``STATUS.late_response``.
      - Accepted
-     - ``dedup``, ``resets``
+     - ``timeout`` (epochs), ``reset``
