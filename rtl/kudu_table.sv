@@ -544,7 +544,14 @@ module kudu_table
       end else if (compare_q) begin
         bucket_q <= aged_bucket;
       end else begin
-        bucket_q[ENTRY_W*victim_q + REF_LSB +: REF_W] <= result_ref_q;
+        // Write the reference through a constant part-select per way. The
+        // indexed form is written out as a negative shift in a netlist, and
+        // a simulator that misreads it drops the reference.
+        for (int w = 0; w < WAYS; w++) begin
+          if (victim_q == 2'(w)) begin
+            bucket_q[ENTRY_W*w + REF_LSB +: REF_W] <= result_ref_q;
+          end
+        end
       end
     end
 
