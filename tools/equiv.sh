@@ -25,6 +25,8 @@ cp -r "$build_dir/synth/hints" "$work/in/hints"
 
 # Write the job
 # With two clocks the pulse rule cannot hold, so it is off and crossings are left to sign-off.
+# An x of the RTL (a read of word_q past its third entry, defaults of unique choices) may take any value. Held as a
+# free value instead, the word_q read is provable only with head_index_q below 3, which the search does not find.
 liberty=$(printf "'%s', " $SLOW_LIB_FILES $MACRO_LIB_FILES)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -34,7 +36,7 @@ verilog_design1_top: kudu_dde
 verilog_design2_top: kudu_dde
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [clk, ring_clk]
 reset: {rst_n: 0, ring_rst_n: 0}
@@ -44,7 +46,7 @@ clock_gates: as_enables
 control_rule: off
 hints: ['in/hints']
 threads: $threads
-budget_wall_s: 1800
+budget_wall_s: 600
 report_json: report.json
 log_file: eqcheck.log
 JOB

@@ -33,8 +33,8 @@ set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits 4
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesize
-synthesize -effort medium
+# Synthesize, keeping the inner stages for the equivalence proof
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_results > $out_dir/synth_results.txt
 report_estimate > $out_dir/synth_estimate.txt
