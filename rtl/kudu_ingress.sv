@@ -98,8 +98,14 @@ module kudu_ingress
   logic       at_end;
   logic       drop_now;
   logic       keep_beat;
+  logic       sector_start;
+  logic [2:0] sector_now;
   logic       header_push;
   logic [7:0] header_range;
+  logic [CHUNK_LBA_W-1:0] packet_lba;
+  logic [7:0] packet_stream;
+  logic [CHUNK_LBA_W-1:0] header_lba;
+  logic [7:0] header_stream;
   beat_t      fifo_input;
 
   assign first_beat = ~in_packet;
@@ -111,9 +117,23 @@ module kudu_ingress
   assign at_end = beat_now == end_now;
   assign drop_now = first_beat ? header_bad : drop_packet;
   assign keep_beat = port_valid & ~drop_now & ~past_end;
-  assign header_push = port_valid & first_beat & ~header_bad;
 
-  assign header_range = (8'hff << port_header.lba[2:0]) & ~(8'hff << header_span[3:0]);
+  // Each sector is placed on its own, so that a packet whose sectors complete a chunk sends the rest
+  // of its sectors to a new chunk.
+  assign sector_start = keep_beat & (beat_now[2:0] == 3'd0);
+  assign sector_now = sector_base + beat_now[5:3];
+  assign header_push = sector_start;
+  assign header_range = 8'h01 << sector_now;
+  assign header_lba = first_beat ? port_header.lba[LBA_W-1:3] : packet_lba;
+  assign header_stream = first_beat ? port_header.stream : packet_stream;
+
+  // keep the header of the first beat for the later sectors
+  always_ff @(posedge clk) begin
+    if (port_valid && first_beat) begin
+      packet_lba <= port_header.lba[LBA_W-1:3];
+      packet_stream <= port_header.stream;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,9 +165,9 @@ module kudu_ingress
 
   // build the beat for the FIFO
   assign fifo_input.data = port_data;
-  assign fifo_input.word = {sector_base + beat_now[5:3], beat_now[2:0]};
-  assign fifo_input.first = first_beat;
-  assign fifo_input.last = port_last | at_end;
+  assign fifo_input.word = {sector_now, beat_now[2:0]};
+  assign fifo_input.first = beat_now[2:0] == 3'd0;
+  assign fifo_input.last = port_last | (beat_now[2:0] == 3'd7);
   assign fifo_input.clear = port_last & ~at_end & (beat_now[2:0] != 3'd7);
 
   // beat FIFO
@@ -244,8 +264,8 @@ module kudu_ingress
     .scan_en             (scan_en),
     .cfg_combine_timeout (cfg_combine_timeout),
     .header_push         (header_push),
-    .header_lba          (port_header.lba[LBA_W-1:3]),
-    .header_stream       (port_header.stream),
+    .header_lba          (header_lba),
+    .header_stream       (header_stream),
     .header_range        (header_range),
     .next_valid          (next_valid),
     .next_slot           (next_slot),
