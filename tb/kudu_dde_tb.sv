@@ -1646,6 +1646,16 @@ module kudu_dde_tb;
     for (int s = 0; s < 8; s++) if (s != 3) queue_sector(lba, s, 8'd1, second.key[s]);
     wait_idle(5000, "rewrite after close");
 
+    note("CASE rewrite: a packet that completes its chunk sends its later sectors to a new chunk");
+    lba = lba_of(7, 3);
+    first = fresh_content();
+    second = fresh_content();
+    queue_sector(lba, 0, 8'd1, first.key[0]);
+    for (int s = 4; s < 8; s++) queue_sector(lba, s, 8'd1, first.key[s]);
+    ingress_queue.push_back(make_packet(lba, 1, 7, 8'd1, second));
+    for (int s = 0; s < 4; s++) queue_sector(lba, s, 8'd1, first.key[s]);
+    wait_idle(5000, "packet across a full chunk");
+
     note("CASE order: six versions of one LBA, duplicates among them");
     egress_dip_step = 7;
     verify_delay_min = 0;
@@ -2021,7 +2031,7 @@ module kudu_dde_tb;
     longint delay_a;
     longint delay_b;
     longint delay;
-    bit     stale_reported;
+    DescriptorEvent found;
     int     points;
     int     value;
     int     other;
@@ -2041,7 +2051,6 @@ module kudu_dde_tb;
 
     // rst_n at every offset from the start of the write packet
     points = 0;
-    stale_reported = 0;
     for (int offset = 0; offset < 8 * 15 + 60; offset += sweep_step) begin
       value = (points % 2 == 0) ? TIMEOUT_A : TIMEOUT_B;
       other = (value == TIMEOUT_A) ? TIMEOUT_B : TIMEOUT_A;
@@ -2081,14 +2090,13 @@ module kudu_dde_tb;
       queue_sector(lba_of(22, offset), 0, 8'd1, fresh_key());
       idle_cycles(delay_b + 200);
       if (history.size() == 0) fail($sformatf("sweep: ring_rst_n %0d ring cycles into a write left a stale COMBINE_TIMEOUT", offset));
+
+      // expect the 4096 loaded at the last write, since a new time-out applies only from the next write
       configure(TIMEOUT_A, 20000);
-      idle_cycles(1000);
-      if (history.size() != 0) begin
-        if (!stale_reported) fail($sformatf("sweep: chunk idle %0d cycles not flushed after COMBINE_TIMEOUT fell to %0d",
-                                            delay_b + 1400, TIMEOUT_A));
-        stale_reported = 1;
-        for (int s = 1; s < 8; s++) queue_sector(lba_of(22, offset), s, 8'd1, fresh_key());
-        wait_idle(3000, "sweep ring_rst_n cleanup");
+      wait_lba_descriptor(lba_of(22, offset), 4096 + 600, "sweep ring_rst_n flush", found);
+      if (found != null && found.egress_first - found.last_write > 4096 + 600) begin
+        fail($sformatf("sweep: chunk written under COMBINE_TIMEOUT 4096 flushed after %0d idle cycles",
+                       found.egress_first - found.last_write));
       end
       flush_delay(lba_of(23, offset), 3000, delay);
       if (delay < delay_a - 8 || delay > delay_a + 8) begin
