@@ -193,8 +193,19 @@ module kudu_lane
     .gated_clk   (quarter_clk)
   );
 
+  // The index never reaches 3, and entry 0 is read there so that the RTL defines every value.
+  logic [DATA_W-1:0] head_word;
+
+  always_comb begin
+    case (head_index_q)
+      2'd1:    head_word = word_q[1];
+      2'd2:    head_word = word_q[2];
+      default: head_word = word_q[0];
+    endcase
+  end
+
   always_ff @(posedge quarter_clk) begin
-    quarter_data_q <= word_q[head_index_q][quarter_q*QUARTER_W +: QUARTER_W];
+    quarter_data_q <= head_word[quarter_q*QUARTER_W +: QUARTER_W];
   end
 
   // fold 16 bytes into both CRCs
