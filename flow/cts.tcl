@@ -138,6 +138,7 @@ foreach iterm $macro_clock_pins {
 }
 global_connect
 detailed_placement
+write_db $build_dir/9_cts_tree.odb
 
 # Time the ports from the tree
 estimate_parasitics -placement

@@ -313,3 +313,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 save_stage 8_stitch
+
+# Write the scan-inserted netlist for the shift simulation
+write_verilog $build_dir/8_stitch.v
