@@ -25,8 +25,7 @@ cp -r "$build_dir/synth/hints" "$work/in/hints"
 
 # Write the job
 # With two clocks the pulse rule cannot hold, so it is off and crossings are left to sign-off.
-# An x of the RTL (a read of word_q past its third entry, defaults of unique choices) may take any value. Held as a
-# free value instead, the word_q read is provable only with head_index_q below 3, which the search does not find.
+# An x of the RTL is held as a free value, so that the netlist must match every value the RTL could take.
 liberty=$(printf "'%s', " $SLOW_LIB_FILES $MACRO_LIB_FILES)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -36,7 +35,7 @@ verilog_design1_top: kudu_dde
 verilog_design2_top: kudu_dde
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: [clk, ring_clk]
 reset: {rst_n: 0, ring_rst_n: 0}

@@ -11,5 +11,8 @@ synth_run = gatesyn tools/synth.tcl
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 layout_run = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
+# Routed timing repair, which takes the router's own command
+export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+
 # Equivalence of the synthesized netlist with the RTL
 equiv_run = tools/equiv.sh
