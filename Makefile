@@ -16,7 +16,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize equiv report image early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco gds equiv report image early check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -36,7 +36,7 @@ $(stamps)/$(1).sha: $(2) FORCE | $(stamps)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $(1)"; fi
 endef
 
-layout_common = flow/common.tcl
+layout_common = flow/common.tcl flow/procs.tcl
 
 $(eval $(call stamp,synth,tools/synth.tcl $(FUNC_SDC) $(RTL_FILES),SYNTH_VERSION SLOW_LIB_FILES MACRO_LIB_FILES \
   SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT))
@@ -56,12 +56,14 @@ $(eval $(call stamp,resize,$(layout_common) flow/resize.tcl $(FUNC_SDC) $(BUILD_
 $(eval $(call stamp,stitch,$(layout_common) flow/stitch.tcl $(FUNC_SDC) $(BUILD_DIR)/7_resize.odb,SCAN_CHAINS \
   SCAN_BAND_HEIGHT SCAN_PORT_BUFFER SCAN_ENABLE_LEAF_BUFFER SCAN_ENABLE_LEAF_FANOUT SCAN_ENABLE_TRUNK_BUFFER \
   SCAN_ENABLE_TRUNK_FANOUT))
-layout_corners = flow/corners.tcl
+layout_corners = flow/corners.tcl flow/procs.tcl
 $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
   CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
-  SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY HOLD_SLACK_MARGIN))
-$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN \
-  FILL_CELLS ROUTE_TIME_LIMIT))
+  SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
+$(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN \
+  FILL_CELLS))
+$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,))
+$(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES))
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/kudu_dde.v
@@ -86,7 +88,20 @@ $(eval $(call layout_stage,place,6_place))
 $(eval $(call layout_stage,resize,7_resize))
 $(eval $(call layout_stage,stitch,8_stitch))
 $(eval $(call layout_stage,cts,9_cts))
-$(eval $(call layout_stage,route,10_route))
+$(eval $(call layout_stage,groute,10_groute))
+$(eval $(call layout_stage,route,11_route))
+$(eval $(call layout_stage,eco,12_eco))
+
+# Merged GDS of the routed design
+# The SRAMs and register files have no layout, so their cells stay empty in the GDS.
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/12_eco.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kudu_dde -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(logs)/gds.log 2>&1 || { tail -20 $(logs)/gds.log; exit 1; }
+	@echo "GDS: $@"
 
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD_DIR)/synth/kudu_dde.v

@@ -22,38 +22,4 @@ proc load_stage {name} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Width and height of the placement site in microns
-proc site_size {} {
-  foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} {
-      return [list [ord::dbu_to_microns [$site getWidth]] [ord::dbu_to_microns [$site getHeight]]]
-    }
-  }
-  error "site $::env(PLACE_SITE) not found"
-}
-
-# Find the register behind a port, through buffers and inverters
-proc port_register {net input} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set next NULL
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$input != [$iterm isInputSignal]} {
-        continue
-      }
-      if {[string match SDF* $master]} {
-        return $inst
-      }
-      if {[regexp {^(BUF|INV)} $master]} {
-        set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      return NULL
-    }
-    set net $next
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] procs.tcl]

@@ -93,8 +93,13 @@ export SRAM_CLOCK_LEAD = 60
 export SRAM_CLOCK_REACH = 40
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SRAM_CLOCK_BUFFER_DELAY = 20
+# Port registers are clocked this far ahead of the mean arrival, so that inputs with no minimum delay hold.
+export PORT_CLOCK_LEAD = 15
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-export ROUTE_TIME_LIMIT = 3000
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -1,6 +1,7 @@
 # kudu_dde two-corner set-up
 
 set build_dir $::env(BUILD_DIR)
+source [file join [file dirname [info script]] procs.tcl]
 
 # Read the slow and fast libraries, macros last in each
 define_corners slow fast

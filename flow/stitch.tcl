@@ -28,25 +28,6 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $main] on clk, [llength $ring] on ring_clk"
 
-# Order a group of flops as a serpentine through bands of rows, south to north
-proc serpentine {flops} {
-  set rows {}
-  foreach flop $flops {
-    dict lappend rows [expr {[lindex $flop 2] / $::band}] $flop
-  }
-  set order {}
-  set east 0
-  foreach row [lsort -integer [dict keys $rows]] {
-    set sorted [lsort -integer -index 1 [dict get $rows $row]]
-    if {$east} {
-      set sorted [lreverse $sorted]
-    }
-    lappend order {*}$sorted
-    set east [expr {!$east}]
-  }
-  return $order
-}
-
 # Cut the clk flops into strips of equal count, west to east
 set main_chains [expr {$chains - 1}]
 set main [lsort -integer -index 1 $main]
@@ -54,10 +35,10 @@ set total [llength $main]
 set start 0
 for {set chain 0} {$chain < $main_chains} {incr chain} {
   set length [expr {$total / $main_chains + ($chain < $total % $main_chains)}]
-  set members($chain) [serpentine [lrange $main $start [expr {$start + $length - 1}]]]
+  set members($chain) [serpentine [lrange $main $start [expr {$start + $length - 1}]] $band]
   incr start $length
 }
-set members([expr {$chains - 1}]) [serpentine $ring]
+set members([expr {$chains - 1}]) [serpentine $ring $band]
 
 # Keep chain ends off synchronizer first stages
 # scan_out would otherwise follow an asynchronous input through one flop, so such a flop moves to the chain's start.
@@ -74,26 +55,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set chain_flops($chain) $order
 }
 puts "chain ends moved off synchronizer first stages: $moved"
-
-# Net on a pin, made if the pin is free
-proc pin_net {iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
-# Find the buffer that drives a scan output from its tie cell
-proc output_buffer {port} {
-  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "$port has no output buffer"
-}
 
 # Wire each chain from scan_in through SI and QN to scan_out
 set ties {}
@@ -120,43 +81,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "chain lengths: [lmap chain [lsort -integer [array names lengths]] {set lengths($chain)}]"
 
-# Remove buffers and tie cells that now drive nothing
-proc drives_nothing {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-      return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
-    }
-  }
-  return 0
-}
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|TIELO|TIEHI)} $master] || ![drives_nothing $inst]} {
-      continue
-    }
-    set nets {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
-      }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
-      }
-    }
-    incr removed
-    set found 1
-  }
-}
-puts "cells left driving nothing, removed: $removed"
+# Remove the cells that now drive nothing
+puts "cells left driving nothing, removed: [remove_idle_cells]"
 
 # Take down the scan_en tree that repair built
 # Repair used inverter pairs as well as buffers, so the walk keeps count of the polarity.
@@ -263,32 +189,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Check the chains and the tree
-# A trace follows repair's buffers from each QN to the one SI that it reaches.
-proc next_flop {net} {
-  set found {}
-  set frontier [list $net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-          continue
-        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-          lappend next [[$inst findITerm Y] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  if {[llength $found] > 1} {
-    error "[[$net getName]] reaches [llength $found] scan inputs"
-  }
-  return [lindex $found 0]
-}
+# Check the chains
 for {set chain 0} {$chain < $chains} {incr chain} {
   set flop [next_flop [[$port_buffer($chain) findITerm Y] getNet]]
   set count 0
