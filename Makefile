@@ -5,6 +5,7 @@ FUNC_SDC = constraints/kudu_dde.func.sdc
 
 include tools/tools.mk
 include flow/config.mk
+include flow/checks.mk
 
 export BUILD_DIR
 export FUNC_SDC
@@ -60,9 +61,8 @@ layout_corners = flow/corners.tcl flow/procs.tcl
 $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
   CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
   SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
-$(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN \
-  FILL_CELLS))
-$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,))
+$(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN))
+$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS))
 $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES))
 
 # Synthesis

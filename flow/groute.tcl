@@ -30,9 +30,4 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# Fill the rows, so that the router sees every rail
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
 save_stage 10_groute

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan and scan check of a placed kudu_dde."""
+"""Floorplan and scan check of a placed or routed kudu_dde."""
 
 import argparse
 import re
@@ -15,6 +15,8 @@ WEST_SOUTH_END = ["clk", "rst_n"]
 WEST_RING = ["ring_clk", "ring_rst_n", "ring_in_data", "ring_in_frame", "ring_out_data", "ring_out_frame"]
 WEST_SCAN = ["scan_en", "scan_mode", "scan_in", "scan_out"]
 MACRO_ORIENTATIONS = {"N": "R0", "FN": "MY"}
+SLVT_SHARE_LIMIT = 25.0
+FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -49,8 +51,12 @@ def read_lef(paths):
     return masters
 
 
+def physical_only(name, master):
+    return bool(re.search(r"\b(SPACER|WELLTAP)\b", master["class"]) or re.match(r"(FILLER|DECAP|TAPCELL)", name))
+
+
 def read_def(path):
-    design = {"components": [], "pins": {}, "wired_layers": set()}
+    design = {"components": [], "pins": {}, "wired_layers": set(), "declared": {}, "read": {}}
     section = None
     statement = []
     for line in open(path):
@@ -64,13 +70,22 @@ def read_def(path):
             design["die"] = numbers[:4]
         elif words[0] in ("COMPONENTS", "PINS", "NETS") and len(words) > 1:
             section = words[0]
+            design["declared"][section] = int(words[1])
+            design["read"][section] = 0
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            if statement:
+                raise ValueError(f"{path}: {section} ends inside a statement")
             section = None
         elif section:
             statement.extend(words)
             if words[-1] == ";":
+                if statement[0] != "-":
+                    raise ValueError(f"{path}: {section} statement does not start with '-': {' '.join(statement[:6])}")
                 record(design, section, statement)
+                design["read"][section] += 1
                 statement = []
+    if section:
+        raise ValueError(f"{path}: ends inside {section}")
     return design
 
 
@@ -139,8 +154,23 @@ def main():
     print(f"reading {len(arguments.lef)} LEF files", flush=True)
     masters = read_lef(arguments.lef)
     print(f"reading {arguments.def_file}", flush=True)
-    design = read_def(arguments.def_file)
     check = Checker()
+    try:
+        design = read_def(arguments.def_file)
+        if "dbu" not in design or "die" not in design:
+            raise ValueError(f"{arguments.def_file} has no UNITS or no DIEAREA")
+    except ValueError as error:
+        check.expect("read", False, str(error))
+        print("1 failed", flush=True)
+        return 1
+
+    # Every statement that the DEF declares was read
+    sections = ("COMPONENTS", "PINS", "NETS")
+    complete = all(section in design["declared"] and design["read"][section] == design["declared"][section]
+                   for section in sections)
+    check.expect("read", complete, ", ".join(f"{design['read'].get(section, 0)} of "
+                                             f"{design['declared'].get(section, 'no')} {section.lower()}"
+                                             for section in sections))
 
     dbu = design["dbu"]
     die_left, die_bottom, die_right, die_top = (value / dbu for value in design["die"])
@@ -158,12 +188,14 @@ def main():
     # Utilization: standard cells without fill, decap or tap, plus macros, over the core
     cells = []
     macros = []
+    functional = []
     cell_area = 0.0
     unplaced = 0
+    unknown_masters = {}
     for component in design["components"]:
         master = masters.get(component["master"])
         if master is None:
-            check.expect("masters", False, f"{component['master']} of {component['name']} is in no LEF")
+            unknown_masters.setdefault(component["master"], component["name"])
             continue
         if component["x"] is None:
             unplaced += 1
@@ -171,18 +203,39 @@ def main():
         component["height"] = master["height"]
         if master["class"].startswith("BLOCK"):
             macros.append(component)
-        else:
-            cells.append(component)
-            physical = "WELLTAP" in master["class"] or re.match(r"(FILLER|DECAP|TAPCELL)", component["master"])
-            if not physical:
-                cell_area += master["width"] * master["height"]
+            continue
+        cells.append(component)
+        if not physical_only(component["master"], master):
+            functional.append(component)
+            cell_area += master["width"] * master["height"]
+    missing = [f"{name} ({instance})" for name, instance in unknown_masters.items()]
+    check.expect("masters", not missing, f"{len(masters)} in the LEF files" if not missing
+                 else f"{len(missing)} masters in no LEF, such as {', '.join(missing[:4])}")
     macro_area = sum(macro["width"] * macro["height"] for macro in macros)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     target = float(settings["CORE_UTILIZATION"])
-    check.expect("placed", unplaced == 0, f"{len(design['components'])} instances, {unplaced} unplaced")
+    check.expect("placed", unplaced == 0,
+                 f"{len(design['components'])} instances, {len(cells) - len(functional)} of them fill, decap or tap, "
+                 f"{unplaced} unplaced")
     check.expect("utilization", utilization <= target,
                  f"{utilization:.1f}% ({cell_area:.0f} um2 of cells and {macro_area:.0f} um2 of macros "
                  f"over {core_area:.0f} um2), target {target:.0f}%")
+
+    # Threshold flavours of the cells that utilization counts
+    flavours = {}
+    unknown = []
+    for cell in functional:
+        match = re.search(r"_ASAP7_75t_([A-Z]+)$", cell["master"])
+        if match and match.group(1) in FLAVOURS:
+            flavours[FLAVOURS[match.group(1)]] = flavours.get(FLAVOURS[match.group(1)], 0) + 1
+        else:
+            unknown.append(cell["master"])
+    check.expect("flavours", bool(functional) and not unknown,
+                 ", ".join(f"{name} {count}" for name, count in sorted(flavours.items()))
+                 + (f", {len(unknown)} of no known flavour, such as {unknown[0]}" if unknown else ""))
+    share = 100.0 * flavours.get("SLVT", 0) / max(len(functional), 1)
+    check.expect("SLVT share", share <= SLVT_SHARE_LIMIT,
+                 f"{share:.1f}% of {len(functional)} cells without fill, decap or tap, limit {SLVT_SHARE_LIMIT:.0f}%")
 
     # Macros: count, orientation, inside the core, no overlaps
     check.expect("macro count", len(macros) == 34, f"{len(macros)} macros")
@@ -203,7 +256,7 @@ def main():
                 overlaps.append(f"{macros[first]['name']} and {macros[second]['name']}")
     check.expect("macro overlap", not overlaps, "none" if not overlaps else ", ".join(overlaps[:4]))
 
-    # Keep-outs: no standard cell within the halo of a macro
+    # Keep-outs: no standard cell within the halo of a macro, fillers and taps included
     halo_x = float(settings["MACRO_ROWS_HALO_X"])
     halo_y = float(settings["MACRO_ROWS_HALO_Y"])
     zones = [(box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)

@@ -1,0 +1,38 @@
+# kudu_dde clock, slack and floorplan checks
+
+# Timing reports read this stage, and the ECO stage's extracted parasitics when they are for it
+TIMING_STAGE ?= 9_cts
+export TIMING_STAGE
+ifeq ($(TIMING_STAGE),12_eco)
+timing_spef = $(BUILD_DIR)/final_$$corner.spef
+endif
+
+.PHONY: clock-report bank-slack check-floorplan-bad
+
+# Clock insertion, port register skew and SRAM clock lead, one session for each mode and corner
+clock-report: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	@for mode in func shift; do \
+	  for corner in slow fast; do \
+	    echo "clock report: $$mode mode, $$corner corner"; \
+	    log=$(BUILD_DIR)/logs/clock_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner TIMING_SPEF=$(timing_spef) \
+	      $(layout_run) -log $$log flow/clock_report.tcl > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	    cat $(BUILD_DIR)/reports/clock_$${mode}_$$corner.txt; \
+	  done; \
+	done
+
+# Worst setup slack into and out of every macro, slow corner, functional mode
+bank-slack: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	corner=slow; MODE=func CORNER=$$corner TIMING_SPEF=$(timing_spef) \
+	  $(layout_run) -log $(BUILD_DIR)/logs/bank_slack.log flow/bank_slack.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/bank_slack.log; exit 1; }
+	@grep -E "^(bank slack|worst)" $(BUILD_DIR)/logs/bank_slack.log
+	@cat $(BUILD_DIR)/reports/bank_slack.rst
+
+# The floorplan check on bad copies of a stage's DEF, each of which it must reject
+BAD_COPY_STAGE ?= 7_resize
+check-floorplan-bad: $(BUILD_DIR)/$(BAD_COPY_STAGE).odb
+	python3 scripts/check_floorplan_bad.py --def $(BUILD_DIR)/$(BAD_COPY_STAGE).def --jobs $(THREADS) \
+	  --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

@@ -1,0 +1,151 @@
+# kudu_dde clock report
+
+source [file join [file dirname [info script]] one_corner.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set stage $::env(TIMING_STAGE)
+set parasitics [load_timing_stage $stage]
+set block [ord::get_db_block]
+set lines {}
+lappend lines "clock report of $stage, $corner corner, $mode mode, parasitics $parasitics"
+lappend lines "arrivals in ps at register clock pins, rising edge, midway between early and late"
+
+# List the macros
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [string map {\\ {}} [$inst getName]] $inst
+  }
+}
+
+# Measure insertion delay at the registers of each clock
+# Macros are left out, as the sign-off leaves them out of the mean arrival.
+set arrival {}
+lappend lines ""
+lappend lines [format "%-10s %9s %8s %8s %8s %8s" clock registers min mean max spread]
+foreach clock {clk ring_clk} {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name [get_property $pin instance]]
+    if {[dict exists $macros $name]} {
+      continue
+    }
+    set time [midway_arrival $pin]
+    dict set arrival $name $time
+    lappend times $time
+  }
+  if {![llength $times]} {
+    error "no register is clocked by $clock"
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  dict set mean_of $clock [mean $times]
+  lappend lines [format "%-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock [llength $times] $low [dict get $mean_of $clock] \
+    $high [expr {$high - $low}]]
+}
+
+# Find the register behind each data port
+set groups {ingress_t ingress egress_t egress descriptor_t descriptor verify_t verify ring_in_ ring ring_out_ ring}
+set members {}
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set group ""
+  foreach {prefix name} $groups {
+    if {[string match $prefix* [$bterm getName]]} {
+      set group $name
+    }
+  }
+  if {$group eq ""} {
+    continue
+  }
+  set register [port_register $net [expr {[$bterm getIoType] eq "INPUT"}]]
+  if {$register eq "NULL"} {
+    dict lappend bare $group [$bterm getName]
+    continue
+  }
+  set name [string map {\\ {}} [$register getName]]
+  dict set members $group $name 1
+  if {$group ne "ring"} {
+    dict set members "all on clk" $name 1
+  }
+}
+
+# Compare each group of port registers with the mean arrival of its clock
+lappend lines ""
+lappend lines [format "%-11s %-8s %9s %8s %8s %8s %8s %12s %12s" "port group" clock registers min mean max spread \
+  "mean offset" "worst offset"]
+foreach group {ingress egress descriptor verify ring "all on clk"} {
+  set clock [expr {$group eq "ring" ? "ring_clk" : "clk"}]
+  set clock_mean [dict get $mean_of $clock]
+  set times {}
+  foreach name [dict keys [dict get $members $group]] {
+    if {![dict exists $arrival $name]} {
+      error "port register $name has no arrival from $clock"
+    }
+    lappend times [dict get $arrival $name]
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set group_mean [mean $times]
+  set worst [expr {max(abs($low - $clock_mean), abs($high - $clock_mean))}]
+  lappend lines [format "%-11s %-8s %9d %8.1f %8.1f %8.1f %8.1f %+12.1f %12.1f" $group $clock [llength $times] $low \
+    $group_mean $high [expr {$high - $low}] [expr {$group_mean - $clock_mean}] $worst]
+}
+set unregistered [lmap {group names} $bare {format "%s %d (%s)" $group [llength $names] [lindex $names 0]}]
+lappend lines "ports that reach no register through buffers alone: [join $unregistered {, }]"
+
+# Compare each SRAM clock pin with the registers that launch into it and capture from it
+# A positive lead means the SRAM is clocked before its launching registers, which is what covers its hold.
+lappend lines ""
+lappend lines "lead and lag: mean arrival at the launching and capturing registers, less the SRAM clock pin's"
+lappend lines [format "%-31s %8s %10s %9s %8s %7s %10s %7s" macro clock launching earliest mean lead capturing lag]
+set leads {}
+foreach name [lsort [dict keys $macros]] {
+  set cell [get_cells [[dict get $macros $name] getName]]
+  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && is_register_clock == 0"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set clock_time [tcl::mathfunc::min {*}[lmap pin $clock_pins {midway_arrival $pin}]]
+
+  set launch {}
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    set source [get_full_name [get_property $pin instance]]
+    if {[dict exists $arrival $source]} {
+      dict set launch $source [dict get $arrival $source]
+    }
+  }
+  set capture {}
+  foreach pin [get_fanout -from $outputs -endpoints_only] {
+    set sink [get_full_name [get_property $pin instance]]
+    if {[dict exists $arrival $sink]} {
+      dict set capture $sink [dict get $arrival $sink]
+    }
+  }
+  if {![dict size $launch] || ![dict size $capture]} {
+    error "$name has [dict size $launch] launching and [dict size $capture] capturing registers"
+  }
+
+  set launch_times [dict values $launch]
+  set lead [expr {[mean $launch_times] - $clock_time}]
+  lappend leads $lead
+  lappend lines [format "%-31s %8.1f %10d %9.1f %8.1f %+7.1f %10d %+7.1f" [regsub {\.u_(sram|rf)\.u_macro$} $name {}] \
+    $clock_time [llength $launch_times] [tcl::mathfunc::min {*}$launch_times] [mean $launch_times] $lead \
+    [dict size $capture] [expr {[mean [dict values $capture]] - $clock_time}]]
+}
+lappend lines [format "SRAM lead over %d macros: least %.1f, mean %.1f, most %.1f ps" [llength $leads] \
+  [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
+
+# Write the table
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/clock_${mode}_$corner.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
