@@ -6,6 +6,7 @@ FUNC_SDC = constraints/kudu_dde.func.sdc
 include tools/tools.mk
 include flow/config.mk
 include flow/checks.mk
+include tools/sim.mk
 
 export BUILD_DIR
 export FUNC_SDC
