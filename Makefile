@@ -18,7 +18,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco gds equiv report image early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco gds equiv equiv-final report image early check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -107,6 +107,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/12_eco.odb
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD_DIR)/synth/kudu_dde.v
 	$(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
+
+# Equivalence of the routed netlist with the RTL, with scan held off
+equiv-final: $(BUILD_DIR)/12_eco.odb
+	EQUIV_NETLIST=$(BUILD_DIR)/final.v EQUIV_WORK=equiv_final $(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
 
 # Timing, congestion and flavour report of the placed design
 report: $(BUILD_DIR)/7_resize.odb

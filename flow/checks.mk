@@ -4,7 +4,7 @@
 TIMING_STAGE ?= 9_cts
 export TIMING_STAGE
 ifeq ($(TIMING_STAGE),12_eco)
-timing_spef = $(BUILD_DIR)/final_$$corner.spef
+timing_spef = $(BUILD_DIR)/final.spef
 endif
 
 .PHONY: clock-report bank-slack check-floorplan-bad

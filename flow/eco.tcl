@@ -6,7 +6,6 @@ set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
 
 # Time the routed design on extracted parasitics
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
@@ -20,9 +19,7 @@ check_placement -verbose
 check_antennas -report_file $report_dir/antenna_eco.rpt
 puts "wiring faults: [check_wiring]"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow fast} {
-  write_spef -corner $corner $build_dir/final_$corner.spef
-}
+write_spef $build_dir/final.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
