@@ -1,12 +1,14 @@
 #!/bin/bash
 # kudu_dde equivalence of the synthesized netlist with the RTL
 # Usage: tools/equiv.sh BUILD_DIR THREADS RTL_FILES...
+# EQUIV_NETLIST names the netlist (the synthesized one by default) and EQUIV_WORK its work folder.
 set -euo pipefail
 
 build_dir=$(realpath "$1")
 threads=$2
 shift 2
-work=$build_dir/equiv
+netlist=$(realpath "${EQUIV_NETLIST:-$build_dir/synth/kudu_dde.v}")
+work=$build_dir/${EQUIV_WORK:-equiv}
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -20,12 +22,17 @@ gatesyn ref --top kudu_dde "${libs[@]}" --threads "$threads" -o "$work/in/ref.v"
   --findings "$work/findings.txt" "$@" > "$work/ref.log" 2>&1
 
 # Copy the netlist and its hints one folder below the job, which the checker needs
-cp "$build_dir/synth/kudu_dde.v" "$work/in/netlist.v"
+cp "$netlist" "$work/in/netlist.v"
 cp -r "$build_dir/synth/hints" "$work/in/hints"
 
 # Write the job
+# The layout's netlist has scan flops and tap cells: scan is held off, and the taps, which have no pins, are dropped.
 # With two clocks the pulse rule cannot hold, so it is off and crossings are left to sign-off.
 # An x of the RTL is held as a free value, so that the netlist must match every value the RTL could take.
+layout_keys=""
+if [ -n "${EQUIV_NETLIST:-}" ]; then
+  layout_keys=$'constants: {scan_en: 0, scan_mode: 0}\nignored_cells: [\'TAPCELL*\']\n'
+fi
 liberty=$(printf "'%s', " $SLOW_LIB_FILES $MACRO_LIB_FILES)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -40,7 +47,7 @@ coarse_cells: true
 clock: [clk, ring_clk]
 reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 8
-unset_registers: chosen_after_reset
+${layout_keys}unset_registers: chosen_after_reset
 clock_gates: as_enables
 control_rule: off
 hints: ['in/hints']
@@ -51,7 +58,7 @@ log_file: eqcheck.log
 JOB
 
 # Run the proof; only exit 0 passes
-echo "equivalence: proving $build_dir/synth/kudu_dde.v"
+echo "equivalence: proving $netlist"
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
