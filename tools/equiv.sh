@@ -22,7 +22,26 @@ gatesyn ref --top kudu_dde "${libs[@]}" --threads "$threads" -o "$work/in/ref.v"
   --findings "$work/findings.txt" "$@" > "$work/ref.log" 2>&1
 
 # Copy the netlist and its hints one folder below the job, which the checker needs
-cp "$netlist" "$work/in/netlist.v"
+# In the layout's netlist scan_out is the end of a chain, which the RTL ties low, so the copy ties it low too. The
+# shift simulation covers the chains.
+if [ -n "${EQUIV_NETLIST:-}" ]; then
+  python3 - "$netlist" "$work/in/netlist.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+bits = re.findall(r"\.Y\(scan_out\[(\d+)\]\)", text)
+if len(set(bits)) != 24:
+    sys.exit(f"equivalence: {len(set(bits))} scan outputs found behind buffers, not 24")
+text = re.sub(r"\.Y\(scan_out\[(\d+)\]\)", r".Y(scan_chain_end_\1)", text)
+ties = "".join(f"  assign scan_out[{bit}] = 1'b0;\n" for bit in bits)
+wires = "".join(f" wire scan_chain_end_{bit};\n" for bit in bits)
+text = text.replace(" output [23:0] scan_out;\n", " output [23:0] scan_out;\n" + wires, 1)
+text = re.sub(r"\nendmodule\s*$", "\n" + ties + "endmodule\n", text)
+open(sys.argv[2], "w").write(text)
+print(f"equivalence: {len(bits)} scan outputs tied low in the copy")
+PY
+else
+  cp "$netlist" "$work/in/netlist.v"
+fi
 cp -r "$build_dir/synth/hints" "$work/in/hints"
 
 # Write the job
