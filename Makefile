@@ -126,9 +126,9 @@ $(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
 	  || { tail -20 $(logs)/image.log; exit 1; }
 	@echo "picture: $@"
 
-# Floorplan and scan targets
-check-floorplan: $(BUILD_DIR)/7_resize.odb
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/7_resize.def --config flow/config.mk \
+# Floorplan and scan targets, on the routed design
+check-floorplan: $(BUILD_DIR)/12_eco.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # Constraints and taps on the placed design
@@ -136,16 +136,21 @@ early: $(BUILD_DIR)/7_resize.odb
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --early $(BUILD_DIR)/7_resize.def --out $(BUILD_DIR)/signoff_early
 
 # Continuous integration
-# The function checks, the reference model, the flow at full size as far as it goes, the floorplan check,
-# the early sign-off on the placed design and equivalence of the synthesized netlist.
+# The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
+# the project's layout and scan checks, the early sign-off on the placed design, equivalence of both netlists with
+# the RTL, and sign-off's constraint, layout and timing checks on the routed design.
 ci:
-	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_function
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
-	$(MAKE) resize
-	$(MAKE) report
-	$(MAKE) check-floorplan
+	$(MAKE) reset-x reset-x-fail
+	$(MAKE) eco
+	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
-	$(MAKE) equiv
+	$(MAKE) equiv equiv-final
+	$(MAKE) scan-shift scan-shift-fail
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
+
+CI_LAYOUT_CHECKS = structure,constrained,exceptions,sdc,placement,macros,grid,routing,antenna,slack,clocks,electrical
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -42,6 +42,14 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["verify_tdata[17]", "verify_tdata[18]", "verify_tdata[19]", "verify_tdata[20]", "verify_tdata[21]",
+  "verify_tdata[22]", "verify_tdata[23]", "verify_tdata[24]", "verify_tdata[25]", "verify_tdata[26]",
+  "verify_tdata[27]", "verify_tdata[28]", "verify_tdata[29]", "verify_tdata[30]", "verify_tdata[31]"]
+reason = "bits 31 to 17 of a verify response are reserved and ignored, as the interface document's verify-response format gives"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
