@@ -736,7 +736,6 @@ module kudu_dde_tb;
     bit [7:0]   mask;
     int         taken;
     bit         data_ok;
-    bit         streams_ok;
     int         word;
 
     ok = 0;
@@ -778,12 +777,11 @@ module kudu_dde_tb;
       return null;
     end
 
-    // stream of the writes, and consume them
-    streams_ok = 0;
-    for (int k = 0; k < taken; k++) begin
-      if (h.writes[k].stream == stream) streams_ok = 1;
+    // stream of the write that opened the chunk, then consume the writes
+    if (h.writes[0].stream != stream) begin
+      fail($sformatf("LBA %0h descriptor stream %02h, the chunk was opened by stream %02h", lba, stream,
+                     h.writes[0].stream));
     end
-    if (!streams_ok) fail($sformatf("LBA %0h descriptor stream %0d was not written", lba, stream));
     last = h.writes[taken - 1];
     for (int k = 0; k < taken; k++) void'(h.writes.pop_front());
     if (h.writes.size() == 0) history.delete(lba);
@@ -1305,6 +1303,11 @@ module kudu_dde_tb;
     return 45'(region) * 45'h10_0000 + 45'(index) + 45'h1000;
   endfunction
 
+  // Spread host stream numbers over all eight bits of the field.
+  function automatic bit [7:0] stream_code(int index);
+    return 8'(index * 53 + 7);
+  endfunction
+
   // interval between descriptors over a window of commits
   function automatic real interval(int first, int count);
     return real'(descriptor_cycles[first + count - 1] - descriptor_cycles[first - 1]) / real'(count);
@@ -1335,7 +1338,7 @@ module kudu_dde_tb;
       ChunkContent contents [4];
       for (int s = 0; s < streams; s++) contents[s] = fresh_content();
       for (int sector = 0; sector < 8; sector++) begin
-        for (int s = 0; s < streams; s++) queue_sector(lba_of(s + 1, n), sector, 8'(s), contents[s].key[sector]);
+        for (int s = 0; s < streams; s++) queue_sector(lba_of(s + 1, n), sector, stream_code(s), contents[s].key[sector]);
       end
     end
 
@@ -1421,6 +1424,73 @@ module kudu_dde_tb;
     end
     wait_idle(20000, "latency fillers");
     configure(4096, 20000);
+  endtask
+
+  // A chunk whose fingerprint falls in the given table bank and bucket.
+  function automatic ChunkContent content_in_bucket(int bank, int bucket);
+    ChunkContent content;
+    content = fresh_content();
+    content.patch = solve_patch(fingerprint_content(content), 96'({8'(bucket), 3'(bank)}), 96'h7FF, fresh_key());
+    return content;
+  endfunction
+
+  // Every way of every table bank, filled and then refilled by eviction, each entry probed again before it is
+  // replaced. Run from reset, the four insert orders give each way of each bank references whose low six bits
+  // take both values.
+  task automatic case_table_ways();
+    ChunkContent entries [4][8][4];
+    int          bucket [2][8];
+    int          bank;
+    int          way;
+    int          baseline;
+
+    note("CASE table ways: two buckets in every bank, filled, probed, refilled by eviction and probed again");
+    for (int b = 0; b < 8; b++) begin
+      bucket[0][b] = rng_case.range(0, 255);
+      bucket[1][b] = (bucket[0][b] + rng_case.range(1, 255)) % 256;
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int w = 0; w < 4; w++) entries[round][b][w] = content_in_bucket(b, bucket[round % 2][b]);
+      end
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // insert two rounds: ways in step across the banks, then bank after bank
+      baseline = unique_commits;
+      for (int k = 0; k < 32; k++) begin
+        bank = (pass == 0) ? k % 8 : 7 - k % 8;
+        way = k / 8;
+        queue_chunk(lba_of(26, 64 * pass + k), 8'd6, entries[2 * pass][bank][way], k % 2);
+      end
+      for (int k = 0; k < 32; k++) begin
+        bank = (pass == 0) ? 7 - k / 4 : k / 4;
+        way = k % 4;
+        queue_chunk(lba_of(26, 64 * pass + 32 + k), 8'd6, entries[2 * pass + 1][bank][way], k % 2);
+      end
+      wait_idle(40000, "table ways insert");
+      if (unique_commits - baseline != 64) fail($sformatf("table ways: %0d misses of 64 inserts", unique_commits - baseline));
+
+      // probe every entry again; the second time a third of the verifies fail
+      baseline = reference_commits + verify_fails;
+      verify_delay_min = 0;
+      verify_delay_max = 1500;
+      for (int b = 0; b < 8; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int round = 2 * pass; round < 2 * pass + 2; round++) begin
+            if (pass == 1 && (b + w + round) % 3 == 0) mismatch_keys[entries[round][b][w].key[0]] = 1;
+            queue_chunk(lba_of(27, 64 * pass + 8 * b + 2 * w + round % 2), 8'd6, entries[round][b][w], w % 2);
+          end
+        end
+      end
+      wait_idle(80000, "table ways probe");
+      if (reference_commits + verify_fails - baseline != 64) begin
+        fail($sformatf("table ways: %0d hits of 64 probes", reference_commits + verify_fails - baseline));
+      end
+    end
+    verify_delay_min = 2;
+    verify_delay_max = 20;
   endtask
 
   // duplicates, verify pass and fail, aliases in 43 bits, eviction by age
@@ -1544,10 +1614,10 @@ module kudu_dde_tb;
       if (rng_case.percent(20) && open_sector[s] < open_last[s]) begin
         int length;
         length = rng_case.range(2, open_last[s] - open_sector[s] + 1);
-        ingress_queue.push_back(make_packet(open_lba[s], open_sector[s], length, 8'(s), open_content[s]));
+        ingress_queue.push_back(make_packet(open_lba[s], open_sector[s], length, stream_code(s), open_content[s]));
         open_sector[s] += length;
       end else begin
-        queue_sector(open_lba[s], open_sector[s], 8'(s), open_content[s].key[open_sector[s]],
+        queue_sector(open_lba[s], open_sector[s], stream_code(s), open_content[s].key[open_sector[s]],
                      (open_sector[s] == 7) ? open_content[s].patch : 64'h0);
         open_sector[s]++;
       end
@@ -1646,14 +1716,15 @@ module kudu_dde_tb;
     for (int s = 0; s < 8; s++) if (s != 3) queue_sector(lba, s, 8'd1, second.key[s]);
     wait_idle(5000, "rewrite after close");
 
+    // The new chunk must carry the stream of the packet, not of the sectors that complete it.
     note("CASE rewrite: a packet that completes its chunk sends its later sectors to a new chunk");
     lba = lba_of(7, 3);
     first = fresh_content();
     second = fresh_content();
-    queue_sector(lba, 0, 8'd1, first.key[0]);
-    for (int s = 4; s < 8; s++) queue_sector(lba, s, 8'd1, first.key[s]);
-    ingress_queue.push_back(make_packet(lba, 1, 7, 8'd1, second));
-    for (int s = 0; s < 4; s++) queue_sector(lba, s, 8'd1, first.key[s]);
+    queue_sector(lba, 0, 8'h5A, first.key[0]);
+    for (int s = 4; s < 8; s++) queue_sector(lba, s, 8'h5A, first.key[s]);
+    ingress_queue.push_back(make_packet(lba, 1, 7, 8'hA7, second));
+    for (int s = 0; s < 4; s++) queue_sector(lba, s, 8'h5A, first.key[s]);
     wait_idle(5000, "packet across a full chunk");
 
     note("CASE order: six versions of one LBA, duplicates among them");
@@ -1667,6 +1738,58 @@ module kudu_dde_tb;
     for (int v = 0; v < 9; v++) queue_chunk(lba, 8'd2, versions[v % 3], v % 2);
     wait_idle(20000, "versions");
     egress_dip_step = 0;
+  endtask
+
+  // One LBA written 128 times in a row, so that each commit queue entry in turn holds back the next chunk of
+  // its LBA. Every other chunk repeats the one before and gets its verify response only after the next chunk
+  // has been sent, first on the even entries, then on the odd ones.
+  task automatic case_lba_chain();
+    bit [44:0]   lba;
+    ChunkContent previous;
+    EgressChunk  held;
+    int          baseline;
+    int          egress_start;
+    int          close_number;
+    bit          chain_sent;
+    localparam int CHUNKS = 128;
+
+    note($sformatf("CASE order: %0d chunks of one LBA in flight together, verifies answered after the next chunk", CHUNKS));
+    wait_idle(20000, "LBA chain start");
+    lba = lba_of(25, 0);
+    descriptor_ready_pct = 80;
+    baseline = descriptors_total;
+    egress_start = egress_chunks_total;
+    previous = null;
+    for (int n = 0; n < CHUNKS; n++) begin
+      close_number = descriptors_total + n;
+      if (previous != null && close_number % 2 == n / 64) begin
+        hold_keys[previous.key[0]] = 1;
+        queue_chunk(lba, 8'd9, previous, n % 2);
+        previous = null;
+      end else begin
+        previous = fresh_content();
+        queue_chunk(lba, 8'd9, previous, n % 2);
+      end
+    end
+
+    // Answer each held verify once the chunk closed after it has left. Egress order may differ from close
+    // order, so the successor is found by its tag.
+    chain_sent = 0;
+    while (!chain_sent || held_chunks.size() > 0) begin
+      @(posedge clk);
+      chain_sent = egress_chunks_total >= egress_start + CHUNKS;
+      foreach (held_chunks[i]) begin
+        if (chain_sent || egress_by_tag.exists({held_chunks[i].tag[15:8], held_chunks[i].tag[7:0] + 8'd1})) begin
+          held = held_chunks[i];
+          held_chunks.delete(i);
+          schedule_response(held, 1, rng_verify.range(0, 20));
+          break;
+        end
+      end
+    end
+    wait_idle(40000, "LBA chain");
+    if (descriptors_total - baseline != CHUNKS) fail($sformatf("LBA chain: %0d of %0d commits", descriptors_total - baseline, CHUNKS));
+    descriptor_ready_pct = 100;
   endtask
 
   // R5: egress_tready falls for two cycles at every word position
@@ -1736,6 +1859,13 @@ module kudu_dde_tb;
       bad = make_packet(lba_of(11, 7), 2, 6, 8'd3, content);
       bad.beats = 56;
       ingress_queue.push_back(bad);
+
+      // a one-beat packet, and the same sector again on the next beat
+      content = fresh_content();
+      bad = make_packet(lba_of(11, 8), 3, 1, 8'd3, content);
+      bad.beats = 1;
+      ingress_queue.push_back(bad);
+      ingress_queue.push_back(make_packet(lba_of(11, 8), 3, 1, 8'd3, content));
     end
     wait_idle(4000, "protocol errors");
     idle_cycles(STATUS_SETTLE_CYCLES);
@@ -1793,6 +1923,81 @@ module kudu_dde_tb;
       for (int s = 0; s < 8; s++) if (s != 1) queue_sector(lba_of(14, i), s, 8'(i), contents[i].key[s]);
     end
     wait_idle(20000, "sixteen complete");
+    configure(200, 20000);
+  endtask
+
+  // The oldest open chunk is flushed, and no other. The chunks opened sixth and fourteenth stay open while
+  // the rest complete and reopen, so that they are the oldest pair among 16 open chunks.
+  task automatic case_flush_oldest();
+    ChunkContent    contents [31];
+    DescriptorEvent found;
+    int             kept [2];
+    int             baseline;
+
+    note("CASE flush rule: the oldest of 16 open chunks goes, the second oldest stays");
+    configure(0, 20000);
+    descriptor_log.delete();
+    kept = '{5, 13};
+    for (int i = 0; i < 31; i++) contents[i] = fresh_content();
+
+    // open sixteen, complete all but two
+    for (int i = 0; i < 16; i++) queue_sector(lba_of(24, i), 0, stream_code(i), contents[i].key[0]);
+    wait_ingress_drained(2000, "flush oldest open");
+    baseline = descriptors_total;
+    for (int i = 0; i < 16; i++) begin
+      if (i == kept[0] || i == kept[1]) continue;
+      for (int sector = 1; sector < 8; sector++) queue_sector(lba_of(24, i), sector, stream_code(i), contents[i].key[sector]);
+    end
+    wait_descriptors(baseline + 14, 20000, "flush oldest complete");
+
+    // reopen fourteen, then ask for a seventeenth
+    for (int i = 16; i < 30; i++) queue_sector(lba_of(24, i), 0, stream_code(i), contents[i].key[0]);
+    wait_ingress_drained(2000, "flush oldest reopen");
+    idle_cycles(50);
+    descriptor_log.delete();
+    queue_sector(lba_of(24, 30), 0, stream_code(30), contents[30].key[0]);
+    wait_lba_descriptor(lba_of(24, kept[0]), 2000, "flush oldest", found);
+    if (found != null && (found.kind != 2 || found.mask != 8'h01)) fail("flush oldest: oldest open chunk not flushed as a partial");
+    idle_cycles(400);
+    foreach (descriptor_log[i]) fail($sformatf("flush oldest: LBA %0h committed beside the oldest", descriptor_log[i].lba));
+
+    // complete the rest
+    for (int i = 0; i < 31; i++) begin
+      if (i == kept[0] || (i < 16 && i != kept[1])) continue;
+      for (int sector = 1; sector < 8; sector++) queue_sector(lba_of(24, i), sector, stream_code(i), contents[i].key[sector]);
+    end
+    wait_idle(20000, "flush oldest drain");
+  endtask
+
+  // A partial chunk that closes while a full chunk misses in the table takes a reference in the same cycle,
+  // and the two values must still be consecutive. Lone chunks calibrate both paths, then the time-out is
+  // swept so that the close passes the miss one cycle at a time.
+  task automatic case_reference_pair();
+    DescriptorEvent found;
+    longint         partial_delay;
+    longint         full_delay;
+    int             centre;
+    localparam int CALIBRATION_TIMEOUT = 300;
+
+    note("CASE partial: a partial close swept across a table miss");
+    configure(CALIBRATION_TIMEOUT, 20000);
+    flush_delay(lba_of(28, 0), 3000, partial_delay);
+    queue_chunk(lba_of(28, 1), 8'd1, fresh_content(), 1);
+    wait_lba_descriptor(lba_of(28, 1), 3000, "reference pair full chunk", found);
+    full_delay = (found == null) ? 0 : found.egress_first - found.last_write;
+
+    // the full chunk's last word follows the partial sector by 64 beats
+    centre = int'(64 + full_delay - (partial_delay - CALIBRATION_TIMEOUT));
+    note($sformatf("reference pair: partial %0d cycles after COMBINE_TIMEOUT, full chunk %0d, sweep around %0d",
+                   partial_delay - CALIBRATION_TIMEOUT, full_delay, centre));
+    for (int offset = -6; offset <= 6; offset++) begin
+      configure(centre + offset, 20000);
+      wait_idle(4000, "reference pair settle");
+      queue_sector(lba_of(28, 10 + 2 * (offset + 6)), 0, 8'd2, fresh_key());
+      queue_chunk(lba_of(28, 11 + 2 * (offset + 6)), 8'd2, fresh_content(), 1);
+      wait_idle(4000, "reference pair");
+    end
+    check_allocations("reference pair");
     configure(200, 20000);
   endtask
 
@@ -2169,6 +2374,7 @@ module kudu_dde_tb;
       end
       "dedup": begin
         configure(4096, 20000);
+        case_table_ways();
         case_dedup();
         case_dedup_random();
       end
@@ -2176,10 +2382,13 @@ module kudu_dde_tb;
         configure(4096, 20000);
         case_r4();
         case_rewrites();
+        case_lba_chain();
         case_r5();
       end
       "partial": begin
+        case_flush_oldest();
         case_timeout_partials();
+        case_reference_pair();
         case_flush_rule();
         case_many_streams();
       end
