@@ -47,7 +47,6 @@ module kudu_ingress
     logic [WORD_W-1:0] word;
     logic              first;
     logic              last;
-    logic              clear;
   } beat_t;
 
   // port register
@@ -168,7 +167,6 @@ module kudu_ingress
   assign fifo_input.word = {sector_now, beat_now[2:0]};
   assign fifo_input.first = beat_now[2:0] == 3'd0;
   assign fifo_input.last = port_last | (beat_now[2:0] == 3'd7);
-  assign fifo_input.clear = port_last & ~at_end & (beat_now[2:0] != 3'd7);
 
   // beat FIFO
   beat_t      fifo_value [FIFO_DEPTH];
@@ -232,13 +230,11 @@ module kudu_ingress
   logic              next_valid;
   logic [SLOT_W-1:0] next_slot;
   logic              write_last;
-  logic              write_clear;
   logic              first_popped;
   logic              accepted;
   logic [SLOT_W-1:0] accepted_slot;
   logic [WORD_W-1:0] accepted_word;
   logic              accepted_last;
-  logic              accepted_clear;
 
   // report pops and accepted writes a cycle late
   always_ff @(posedge clk) begin
@@ -255,7 +251,6 @@ module kudu_ingress
     accepted_slot <= write_slot;
     accepted_word <= write_word;
     accepted_last <= write_last;
-    accepted_clear <= write_clear;
   end
 
   kudu_ingress_slots u_slots (
@@ -274,7 +269,6 @@ module kudu_ingress
     .accepted_slot       (accepted_slot),
     .accepted_word       (accepted_word),
     .accepted_last       (accepted_last),
-    .accepted_clear      (accepted_clear),
     .close_valid         (close_valid),
     .close_slot          (close_slot),
     .close_lba           (close_lba),
@@ -316,7 +310,6 @@ module kudu_ingress
     write_word <= fifo_head.word;
     write_data <= fifo_head.data;
     write_last <= fifo_head.last;
-    write_clear <= fifo_head.clear;
   end
 
 endmodule

@@ -22,7 +22,6 @@ module kudu_ingress_slots
   input  logic [SLOT_W-1:0]       accepted_slot,
   input  logic [WORD_W-1:0]       accepted_word,
   input  logic                    accepted_last,
-  input  logic                    accepted_clear,
 
   // chunk close and release
   output logic                    close_valid,
@@ -492,8 +491,6 @@ module kudu_ingress_slots
         slot_mask[slot] <= '0;
       end else if (write_here && accepted_word[2:0] == 3'd7) begin
         slot_mask[slot][accepted_word[5:3]] <= 1'b1;
-      end else if (write_here && accepted_clear) begin
-        slot_mask[slot][accepted_word[5:3]] <= 1'b0;
       end
     end
 
