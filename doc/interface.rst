@@ -265,7 +265,7 @@ A malformed packet sets ``STATUS.protocol_error`` and is handled as follows:
    * - ``length`` is 0, or the packet crosses a chunk boundary
      - All beats up to ``ingress_tlast`` are taken and discarded. No sector is written.
    * - ``ingress_tlast`` comes early
-     - The sectors completed before it are kept. The sector in progress is left undefined, and its mask bit is not changed, so a first write of that sector leaves it absent and a rewrite leaves undefined data in it. A chunk left with no complete sector is freed at once and produces no egress chunk and no descriptor.
+     - The sectors completed before it are kept. The sector in progress is left undefined, and its mask bit is not changed, so a first write of that sector leaves it absent and a rewrite leaves undefined data in it. A chunk left with no complete sector is freed within 4 cycles of the packet's last beat and produces no egress chunk and no descriptor. A packet that opens a chunk in those cycles still counts the freed chunk's slot as in use, so with 16 chunks open it flushes the oldest.
    * - ``ingress_tlast`` comes late
      - Beats after beat ``8 x length`` are taken and discarded up to ``ingress_tlast``.
 

@@ -756,11 +756,11 @@ The self-checking testbench is written from this specification and the interface
    * - ``latency``
      - Lone chunks directed to the farthest buffer bank and table bank. Prints ``FIGURE buffer_read_cycles`` and ``FIGURE probe_cycles`` with the bank measured.
    * - ``dedup``
-     - Duplicates, verify match and mismatch, fingerprints equal in bits 42:0, eviction by age.
+     - Every way of every table bank is filled, probed, refilled by eviction and probed again, with verify responses up to 1,500 cycles late, and a third of the responses after the refill report a mismatch. Duplicates, verify match and mismatch, fingerprints equal in bits 42:0, eviction by age, and random duplicates under back-pressure.
    * - ``order``
-     - Writes of one LBA that meet in flight (C0, C1, C2), rewrites while combining and after close, two-cycle drops of ``egress_tready`` at every word position.
+     - Writes of one LBA that meet in flight (C0, C1, C2), rewrites while combining and after close, and a packet that completes its chunk part-way. One LBA is written 128 times in a row, and each repeated chunk gets its verify response only after the next chunk has left. Two-cycle drops of ``egress_tready`` at every word position.
    * - ``partial``
-     - Combining time-out, the flush rule with some slots closed and with all 16 open, 20 open streams.
+     - The oldest of 16 open chunks is flushed and no other. Combining time-out, dropped packets and late ``ingress_tlast``, a partial close in the same cycle as a table miss, the flush rule with some slots closed and with all 16 open, and 20 open streams. Packets cut by an early ``ingress_tlast`` give the following outcomes: a rewrite of sector 2 in a combining chunk still leaves a full chunk, a rewrite of a lone sector 4 leaves a partial chunk with mask ``10`` after the time-out, and a first write into a fresh chunk leaves no egress chunk and no descriptor while the engine goes on. The data of a sector whose rewrite was cut is not compared.
    * - ``timeout``
      - Ring protocol, verify time-out with a fresh reference, late and foreign responses, epochs across ``rst_n``, reference reuse.
    * - ``reset``

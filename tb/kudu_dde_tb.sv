@@ -176,6 +176,7 @@ module kudu_dde_tb;
     int        reset_epoch = 0;
     int        timeout_epoch = 0;
     longint    accepted = 0;
+    bit        undefined = 0;
   endclass
 
   class LbaHistory;
@@ -351,7 +352,9 @@ module kudu_dde_tb;
   longint ingress_beats_accepted = 0;
   longint last_ingress_accept = 0;
 
-  function automatic void record_write(Packet packet, int index);
+  // A sector cut short by an early tlast is recorded as undefined: it leaves a present sector with
+  // undefined data and an absent one absent.
+  function automatic void record_write(Packet packet, int index, bit undefined = 0);
     bit [47:0]  lba;
     bit [44:0]  chunk_lba;
     WriteRecord record;
@@ -365,9 +368,10 @@ module kudu_dde_tb;
     record.reset_epoch = expected_reset_epoch;
     record.timeout_epoch = timeouts;
     record.accepted = cycle;
+    record.undefined = undefined;
     if (!history.exists(chunk_lba)) history[chunk_lba] = new();
     history[chunk_lba].writes.push_back(record);
-    key_by_signature[sector_signature(record.key)] = record.key;
+    if (!undefined) key_by_signature[sector_signature(record.key)] = record.key;
   endfunction
 
   function automatic bit [511:0] packet_beat(Packet packet, int beat);
@@ -392,6 +396,9 @@ module kudu_dde_tb;
           record_write(ingress_current, ingress_beat / 8);
         end
         if (ingress_beat == ingress_current.beats - 1) begin
+          if (!ingress_current.drop && ingress_beat % 8 != 7 && ingress_beat / 8 < int'(ingress_current.length)) begin
+            record_write(ingress_current, ingress_beat / 8, 1);
+          end
           if (ingress_current.drop || ingress_current.beats != 8 * int'(ingress_current.length)) status_expected[1] = 1'b1;
           ingress_busy = 0;
         end else begin
@@ -729,11 +736,15 @@ module kudu_dde_tb;
 
   // Match a commit with the oldest writes of its LBA: a full chunk takes the writes up to the first
   // point where all eight sectors are present, a partial one the shortest prefix that explains it.
+  // Sectors that a cut rewrite left undefined are not compared.
   function automatic WriteRecord match_prefix(bit [44:0] lba, EgressChunk chunk, bit [7:0] stream, output bit ok);
     LbaHistory  h;
     WriteRecord latest [8];
     WriteRecord last;
+    WriteRecord opener;
     bit [7:0]   mask;
+    bit [7:0]   undefined;
+    int         sector;
     int         taken;
     bit         data_ok;
     int         word;
@@ -748,9 +759,16 @@ module kudu_dde_tb;
     h = history[lba];
     for (int s = 0; s < 8; s++) latest[s] = null;
     mask = 0;
+    undefined = 0;
     for (int k = 0; k < h.writes.size(); k++) begin
-      latest[h.writes[k].sector] = h.writes[k];
-      mask[h.writes[k].sector] = 1'b1;
+      sector = h.writes[k].sector;
+      if (!h.writes[k].undefined) begin
+        latest[sector] = h.writes[k];
+        mask[sector] = 1'b1;
+        undefined[sector] = 1'b0;
+      end else if (mask[sector]) begin
+        undefined[sector] = 1'b1;
+      end
       if (chunk.kind != 2 && mask != 8'hFF) continue;
       if (chunk.kind == 2 && mask != chunk.mask) continue;
 
@@ -759,6 +777,10 @@ module kudu_dde_tb;
       word = 0;
       for (int s = 0; s < 8 && data_ok; s++) begin
         if (!chunk.mask[s]) continue;
+        if (undefined[s]) begin
+          word += 8;
+          continue;
+        end
         for (int b = 0; b < 8; b++) begin
           if (word >= 64 || chunk.words[word] != sector_beat(latest[s].key, latest[s].patch, b)) data_ok = 0;
           word++;
@@ -778,9 +800,13 @@ module kudu_dde_tb;
     end
 
     // stream of the write that opened the chunk, then consume the writes
-    if (h.writes[0].stream != stream) begin
+    opener = null;
+    for (int k = 0; k < taken && opener == null; k++) begin
+      if (!h.writes[k].undefined) opener = h.writes[k];
+    end
+    if (opener.stream != stream) begin
       fail($sformatf("LBA %0h descriptor stream %02h, the chunk was opened by stream %02h", lba, stream,
-                     h.writes[0].stream));
+                     opener.stream));
     end
     last = h.writes[taken - 1];
     for (int k = 0; k < taken; k++) void'(h.writes.pop_front());
@@ -1179,8 +1205,21 @@ module kudu_dde_tb;
   // ---------------------------------------------------------------------------
   // waits
 
+  // LBAs with writes still to commit. A cut first write alone leaves nothing to commit.
+  function automatic int open_lbas();
+    int count;
+    bit defined;
+    count = 0;
+    foreach (history[lba]) begin
+      defined = 0;
+      for (int k = 0; k < history[lba].writes.size() && !defined; k++) defined = !history[lba].writes[k].undefined;
+      if (defined) count++;
+    end
+    return count;
+  endfunction
+
   function automatic bit engine_idle();
-    return ingress_idle() && history.size() == 0 && egress_by_tag.size() == 0 && response_queue.size() == 0 &&
+    return ingress_idle() && open_lbas() == 0 && egress_by_tag.size() == 0 && response_queue.size() == 0 &&
            !egress_busy;
   endfunction
 
@@ -1191,7 +1230,7 @@ module kudu_dde_tb;
       @(posedge clk);
       if (cycle - start > limit) begin
         fail($sformatf("%s: not idle after %0d cycles (%0d LBAs open, %0d chunks without descriptor, %0d queued packets)",
-                       what, limit, history.size(), egress_by_tag.size(), ingress_queue.size()));
+                       what, limit, open_lbas(), egress_by_tag.size(), ingress_queue.size()));
         break;
       end
     end
@@ -1875,6 +1914,97 @@ module kudu_dde_tb;
     status_unknown = 0;
   endtask
 
+  // Packets cut short by an early tlast. A cut rewrite keeps its sector's mask bit with undefined data, and a
+  // cut first write leaves its fresh chunk empty, so the slot is freed and nothing is sent.
+  task automatic case_early_tlast();
+    ChunkContent    content;
+    ChunkContent    rewrite;
+    ChunkContent    openers [17];
+    Packet          cut;
+    DescriptorEvent found;
+    bit [44:0]      lba;
+    bit [44:0]      cut_lba;
+    int             egress_before;
+    int             partials_before;
+    longint         delay;
+
+    note("CASE early tlast: sector 2 of a combining chunk rewritten and cut at beat 4");
+    configure(200, 20000);
+    wait_idle(4000, "early tlast start");
+    lba = lba_of(29, 0);
+    content = fresh_content();
+    rewrite = fresh_content();
+    for (int s = 0; s < 7; s++) queue_sector(lba, s, 8'd4, content.key[s]);
+    cut = make_packet(lba, 2, 1, 8'd4, rewrite);
+    cut.beats = 4;
+    ingress_queue.push_back(cut);
+    queue_sector(lba, 7, 8'd4, content.key[7]);
+    wait_lba_descriptor(lba, 3000, "early tlast rewrite", found);
+    if (found != null && (found.egress_kind == 2 || found.mask != 8'hFF)) begin
+      fail($sformatf("early tlast: chunk with a cut rewrite sent as kind %0d mask %02h, expected a full chunk",
+                     found.egress_kind, found.mask));
+    end
+
+    note("CASE early tlast: a lone sector 4 rewritten and cut at beat 3");
+    lba = lba_of(29, 1);
+    content = fresh_content();
+    queue_sector(lba, 4, 8'd4, content.key[4]);
+    cut = make_packet(lba, 4, 1, 8'd4, rewrite);
+    cut.beats = 3;
+    ingress_queue.push_back(cut);
+    wait_lba_descriptor(lba, 3000, "early tlast lone sector", found);
+    if (found != null) begin
+      delay = found.egress_first - found.last_write;
+      note($sformatf("early tlast: mask %02h, first egress beat %0d cycles after the cut packet", found.mask, delay));
+      if (found.egress_kind != 2 || found.mask != 8'h10) begin
+        fail($sformatf("early tlast: lone sector sent as kind %0d mask %02h, expected partial 10", found.egress_kind,
+                       found.mask));
+      end
+      if (delay < 200) fail($sformatf("early tlast: partial sent %0d cycles after the cut packet, COMBINE_TIMEOUT is 200", delay));
+    end
+    wait_idle(4000, "early tlast lone sector");
+
+    // With 15 chunks open, the cut chunk and one more fill the 16 slots only if the cut chunk was not freed,
+    // and the oldest open chunk would then be flushed.
+    note("CASE early tlast: a first write cut at beat 5 beside 15 open chunks");
+    configure(0, 20000);
+    descriptor_log.delete();
+    egress_before = egress_chunks_total;
+    partials_before = partial_commits;
+    cut_lba = lba_of(29, 2);
+    for (int i = 0; i < 17; i++) openers[i] = fresh_content();
+    for (int i = 0; i < 15; i++) queue_sector(lba_of(29, 10 + i), 0, stream_code(i), openers[i].key[0]);
+    cut = make_packet(cut_lba, 5, 1, 8'd5, fresh_content());
+    cut.beats = 5;
+    ingress_queue.push_back(cut);
+
+    // Give the cut packet 16 cycles to retire. The release has no stated cycle, and a sector that
+    // follows within 3 cycles still finds the cut chunk holding its slot, which flushes the oldest.
+    wait_ingress_drained(2000, "early tlast first write");
+    idle_cycles(16);
+    queue_sector(lba_of(29, 25), 0, stream_code(15), openers[15].key[0]);
+    wait_ingress_drained(2000, "early tlast first write");
+    idle_cycles(600);
+    if (egress_chunks_total != egress_before || descriptor_log.size() != 0) begin
+      fail($sformatf("early tlast: %0d egress chunks and %0d descriptors with 16 chunks open after a cut first write",
+                     egress_chunks_total - egress_before, descriptor_log.size()));
+    end
+
+    // complete the open chunks, then write the cut chunk's LBA again
+    for (int i = 0; i < 16; i++) begin
+      for (int s = 1; s < 8; s++) queue_sector(lba_of(29, 10 + i), s, stream_code(i), openers[i].key[s]);
+    end
+    queue_chunk(cut_lba, 8'd6, openers[16], 1);
+    wait_lba_descriptor(cut_lba, 4000, "early tlast after the cut first write", found);
+    if (found != null && (found.egress_kind == 2 || found.stream != 8'd6)) begin
+      fail($sformatf("early tlast: LBA written after a cut first write committed as kind %0d stream %02h",
+                     found.egress_kind, found.stream));
+    end
+    wait_idle(20000, "early tlast drain");
+    if (partial_commits != partials_before) fail("early tlast: an open chunk was flushed");
+    configure(200, 20000);
+  endtask
+
   // the flush rule: with closed chunks in slots a new chunk waits; with all 16 open the oldest goes
   task automatic case_flush_rule();
     ChunkContent contents [17];
@@ -2388,6 +2518,7 @@ module kudu_dde_tb;
       "partial": begin
         case_flush_oldest();
         case_timeout_partials();
+        case_early_tlast();
         case_reference_pair();
         case_flush_rule();
         case_many_streams();
