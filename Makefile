@@ -2,6 +2,7 @@
 
 BUILD_DIR ?= build/kudu_dde
 FUNC_SDC = constraints/kudu_dde.func.sdc
+SHIFT_SDC = constraints/kudu_dde.shift.sdc
 
 include tools/tools.mk
 include flow/config.mk
@@ -10,6 +11,7 @@ include tools/sim.mk
 
 export BUILD_DIR
 export FUNC_SDC
+export SHIFT_SDC
 
 # RTL sources, in the order design.json lists them
 ifneq ($(wildcard design.json),)
@@ -18,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco gds equiv equiv-final report image early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds equiv equiv-final report image early check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -60,11 +62,12 @@ $(eval $(call stamp,stitch,$(layout_common) flow/stitch.tcl $(FUNC_SDC) $(BUILD_
   SCAN_ENABLE_TRUNK_FANOUT))
 layout_corners = flow/corners.tcl flow/procs.tcl
 $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
-  CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
-  SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
+  CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
+  SRAM_CLOCK_TAP_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
 $(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN))
 $(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS))
 $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES))
+$(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(SHIFT_SDC) $(BUILD_DIR)/12_eco.odb,RCX_RULES))
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/kudu_dde.v
@@ -92,11 +95,12 @@ $(eval $(call layout_stage,cts,9_cts))
 $(eval $(call layout_stage,groute,10_groute))
 $(eval $(call layout_stage,route,11_route))
 $(eval $(call layout_stage,eco,12_eco))
+$(eval $(call layout_stage,shift_eco,13_final))
 
 # Merged GDS of the routed design
 # The SRAMs and register files have no layout, so their cells stay empty in the GDS.
 gds: $(BUILD_DIR)/final.gds
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/12_eco.odb
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/13_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(BUILD_DIR)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=kudu_dde -rd in_def=$(BUILD_DIR)/final.def \
@@ -109,7 +113,7 @@ equiv: $(BUILD_DIR)/synth/kudu_dde.v
 	$(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
 
 # Equivalence of the routed netlist with the RTL, with scan held off
-equiv-final: $(BUILD_DIR)/12_eco.odb
+equiv-final: $(BUILD_DIR)/13_final.odb
 	EQUIV_NETLIST=$(BUILD_DIR)/final.v EQUIV_WORK=equiv_final $(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
 
 # Timing, congestion and flavour report of the placed design
@@ -127,7 +131,7 @@ $(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
 	@echo "picture: $@"
 
 # Floorplan and scan targets, on the routed design
-check-floorplan: $(BUILD_DIR)/12_eco.odb
+check-floorplan: $(BUILD_DIR)/13_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
@@ -143,7 +147,7 @@ ci:
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
 	$(MAKE) reset-x reset-x-fail
-	$(MAKE) eco
+	$(MAKE) shift_eco
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
 	$(MAKE) equiv equiv-final

@@ -31,11 +31,11 @@ export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 
 # Floorplan
-# The core is sized from the placed cell area of the first full-size pass (18,993 um2 with scan flops and
-# repair buffers), plus about 8% for the clock tree and hold buffers, not from the synthesized netlist.
+# The outline is fixed at RTL freeze from the routed cell area of run r1 (21,013 um2 without fill, decap and tap
+# cells) and the macro area, at 58% utilization and 2:1.
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.5
-export CELL_AREA_ESTIMATE = 20500
+export CELL_AREA_ESTIMATE = 21013
 export CORE_MARGIN = 2.16
 export PLACE_SITE = asap7sc7p5t
 
@@ -89,10 +89,16 @@ export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export CTS_CLUSTER_SIZE = 64
+# Unasked, the tree builder aims at 33 ps at the leaves, which held a leaf to about 16 registers. At 60 ps a leaf
+# drives about 20, and the tree loses two levels and about 30 ps of insertion delay.
+export CTS_MAX_SLEW = 60
+# Each SRAM clock pin hangs on the tree through a small buffer at the tap and a large one at the pin. The tap may lie up
+# to the reach (um) from the pin, and the two buffers with their wire take about the delay given (ps, slow corner).
 export SRAM_CLOCK_LEAD = 60
-export SRAM_CLOCK_REACH = 40
+export SRAM_CLOCK_REACH = 160
+export SRAM_CLOCK_TAP_BUFFER = BUFx8_ASAP7_75t_SL
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-export SRAM_CLOCK_BUFFER_DELAY = 20
+export SRAM_CLOCK_BUFFER_DELAY = 55
 # Port registers are clocked this far ahead of the mean arrival, so that inputs with no minimum delay hold.
 export PORT_CLOCK_LEAD = 15
 export HOLD_SLACK_MARGIN = 5

@@ -24,7 +24,7 @@ puts "SRAM clock pins taken off: [llength $macro_clock_pins]"
 
 # Build the trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only
+  -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr root_only
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -46,35 +46,35 @@ while {[llength $frontier]} {
 }
 
 # Collect the clk registers with their arrivals
-set reach [ord::microns_to_dbu $::env(SRAM_CLOCK_REACH)]
 set clock_pins {}
+set register_arrival {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend clock_pins [list $x $y [get_property $pin arrival_max_rise]]
+  set arrival [get_property $pin arrival_max_rise]
+  lappend clock_pins [list $x $y $arrival]
+  dict set register_arrival [get_full_name [$pin instance]] $arrival
 }
 
-# Mean clock arrival at the registers within reach of a point
-# The reach doubles, up to four times, where no register lies within it.
-proc mean_arrival {x y} {
-  for {set reach $::reach} {$reach <= 4 * $::reach} {set reach [expr {2 * $reach}]} {
-    set sum 0.0
-    set count 0
-    foreach entry $::clock_pins {
-      lassign $entry px py arrival
-      if {abs($px - $x) + abs($py - $y) <= $reach} {
-        set sum [expr {$sum + $arrival}]
-        incr count
-      }
-    }
-    if {$count} {
-      return [expr {$sum / $count}]
+# Mean clock arrival at the registers that launch into a macro
+proc launch_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set sum 0.0
+  set count 0
+  foreach pin [get_fanin -to $inputs -startpoints_only] {
+    set name [get_full_name [get_property $pin instance]]
+    if {[dict exists $::register_arrival $name]} {
+      set sum [expr {$sum + [dict get $::register_arrival $name]}]
+      incr count
     }
   }
-  return ""
+  if {!$count} {
+    error "no clk register launches into [$inst getName]"
+  }
+  return [expr {$sum / $count}]
 }
 
 # List the tree's buffers on upright nets, with the arrival at their outputs
@@ -91,59 +91,114 @@ foreach net [dict keys $upright] {
     }
   }
 }
-puts "clk taps for the SRAMs: [llength $taps]"
+puts "clk taps for the port gates: [llength $taps]"
 
-# Hang each SRAM on the tap nearest in time to a set lead on its registers, through a buffer of its own
+# List every pin on the upright nets with its arrival
+proc upright_points {} {
+  set points {}
+  foreach net [dict keys $::upright] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [get_pins -quiet "[get_full_name [get_cells [string map {\\ {}} [$inst getName]]]]/[[$iterm getMTerm] getName]"]
+      if {![llength $pin]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $net $x $y [get_property $pin arrival_max_rise]]
+    }
+  }
+  return $points
+}
+
+# Pick the upright pin from which a buffer clocks a macro pin closest to a target arrival
+# The arrival is foretold as the pin's own, plus the buffer's delay, plus 0.2 ps for each micron of wire.
+proc pick_point {x y target buffer_delay} {
+  set best ""
+  set best_cost 1e30
+  foreach point $::points {
+    lassign $point net px py arrival
+    set distance [ord::dbu_to_microns [expr {abs($px - $x) + abs($py - $y)}]]
+    if {$distance > $::env(SRAM_CLOCK_REACH)} {
+      continue
+    }
+    set cost [expr {abs($arrival + $buffer_delay + 0.2 * $distance - $target)}]
+    if {$cost < $best_cost} {
+      set best [list $net $px $py $arrival $distance]
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no clk tap within reach of ($x, $y)"
+  }
+  return $best
+}
+
+# Hang each SRAM on an upright net through two buffers of its own, a set lead ahead of its launching registers
 # Clocking an SRAM ahead of the registers that drive it covers its 50 ps hold in the tree instead of in delay cells.
-# Wired straight onto a leaf net, the SRAM clock pin slowed that leaf's registers by 160 ps, hence the buffer.
+# Wired straight onto a leaf net, the SRAM clock pin slowed that leaf's registers by 160 ps, hence the buffers. A
+# small buffer at the tap keeps the wire to the macro off the tree, which had delayed the registers under a tap by up
+# to 24 ps, and a large one at the macro pin drives its 25 fF, which at the end of a long wire cost up to 60 ps.
 set lead $::env(SRAM_CLOCK_LEAD)
-set buffer_delay $::env(SRAM_CLOCK_BUFFER_DELAY)
+set tap_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_TAP_BUFFER)]
 set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set points [upright_points]
 set sram_nets {}
+set hookups {}
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
   if {[dict exists $sram_nets [$inst getName]]} {
     $iterm connect [dict get $sram_nets [$inst getName]]
     continue
   }
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set registers [mean_arrival $x $y]
-  if {$registers eq ""} {
-    error "no clk register within reach of [$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  set target [expr {$registers - $lead - $buffer_delay}]
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net tx ty arrival
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$distance > 2 * $reach} {
-      continue
-    }
-    set cost [expr {abs($arrival - $target) + 0.2 * [ord::dbu_to_microns $distance]}]
-    if {$cost < $best_cost} {
-      set best $tap
-      set best_cost $cost
-    }
-  }
-  if {$best eq ""} {
-    error "no clk tap near [$inst getName]"
-  }
+  lassign [$iterm getAvgXY] found x y
+  set registers [launch_arrival $inst]
+  set point [pick_point $x $y [expr {$registers - $lead}] $::env(SRAM_CLOCK_BUFFER_DELAY)]
   set name "[string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock"
+  set tap [odb::dbInst_create $block $tap_buffer "${name}_tap"]
+  set feed [odb::dbNet_create $block "${name}_feed"]
+  $feed setSigType CLOCK
+  [$tap findITerm A] connect [lindex $point 0]
+  [$tap findITerm Y] connect $feed
+  $tap setLocation [lindex $point 1] [lindex $point 2]
+  $tap setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $sram_buffer "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $best 0]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x [expr {max([[$block getCoreArea] yMin], $y - [$sram_buffer getHeight])}]
   $buffer setPlacementStatus PLACED
   dict set sram_nets [$inst getName] $net
-  puts [format "%s on %s: registers %.1f ps, tap %.1f ps" [$inst getName] [[lindex $best 0] getName] \
-    $registers [lindex $best 3]]
+  dict set hookups [$inst getName] [list $inst $iterm $tap $x $y $registers $point]
 }
+puts "SRAM clock buffers: [dict size $hookups] pairs"
+
+# Measure each SRAM's lead and move the buffers that missed it by more than 10 ps
+# The first pick foretells the buffers' delay, and the second takes the delay measured from the tap to the pin.
+estimate_parasitics -placement
+set points [upright_points]
+foreach {name hookup} $hookups {
+  lassign $hookup inst iterm tap x y registers point
+  set clock_arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  set tap_arrival [get_property [get_pins "[$tap getName]/A"] arrival_max_rise]
+  set offset [expr {$clock_arrival - $tap_arrival - 0.2 * [lindex $point 4]}]
+  set missed [expr {$registers - $clock_arrival - $lead}]
+  if {abs($missed) > 10} {
+    set point [pick_point $x $y [expr {$registers - $lead}] $offset]
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect [lindex $point 0]
+    $tap setLocation [lindex $point 1] [lindex $point 2]
+  }
+  puts [format "%s: registers %.1f ps, first clock %.1f ps (%+.1f off the lead), buffer and wire %.1f ps, tap %s at %.1f ps, %.0f um" \
+    $name $registers $clock_arrival $missed $offset [[lindex $point 0] getName] [lindex $point 3] [lindex $point 4]]
+}
+estimate_parasitics -placement
+
 # Driver of a net
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
