@@ -19,7 +19,6 @@ check_placement -verbose
 check_antennas -report_file $report_dir/antenna_eco.rpt
 puts "wiring faults: [check_wiring]"
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
@@ -28,5 +27,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 save_stage 12_eco
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v

@@ -178,11 +178,13 @@ set root [drive_groups [list $items] $trunk root]
 [lindex $root 0 0] connect $scan_enable
 [[lindex $root 0 0] getInst] setLocation [[$block getCoreArea] xMin] [$port_box yMin]
 
-# Buffer the long scan wires to the ports, then legalize
+# Buffer the long scan wires to the ports and the scan_en tree, then legalize
+# The functional constraints hold scan_en at 0, which hides the slew of its tree from repair, so the case is lifted here.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_connect
 detailed_placement
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 global_connect

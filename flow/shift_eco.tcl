@@ -1,0 +1,33 @@
+# kudu_dde repair of the routed design in shift mode
+
+source [file join [file dirname [info script]] corners.tcl]
+load_stage 12_eco 1 $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set report_dir $build_dir/reports
+
+# Time shift mode on extracted parasitics
+# The functional constraints hold scan_en at 0, which hides the slew of its tree, and leave rst_n without a hold
+# check, which the tester's synchronous reset has. Both are repaired here.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# Repair, reroute and extract again
+source $::env(ROUTED_REPAIR_TCL)
+
+# Check the result
+check_placement -verbose
+check_antennas -report_file $report_dir/antenna_final.rpt
+puts "wiring faults: [check_wiring]"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage 13_final
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
