@@ -32,9 +32,9 @@ scan_check = mkdir -p $(2); \
   echo "scan shift: simulation took $$(( $$(date +%s) - start )) s"; \
   [ $$trace -eq 0 ] && [ $$sim -eq 0 ] && grep -qx 'SCAN PASS' $(2)/sim.log
 
-# The chains are reordered after the clock tree, so the check reads the final netlist, which the ECO stage writes.
+# The chains are reordered after the clock tree, so the check reads the final netlist, which the final stage writes.
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
-$(BUILD_DIR)/final.v: $(BUILD_DIR)/12_eco.odb ;
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/13_final.odb ;
 
 $(scan_dir)/cells.v: $(SCAN_NETLIST) scripts/cell_models.py
 	$(call cell_models,$<,$@)
