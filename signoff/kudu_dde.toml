@@ -50,6 +50,47 @@ names = ["verify_tdata[17]", "verify_tdata[18]", "verify_tdata[19]", "verify_tda
   "verify_tdata[27]", "verify_tdata[28]", "verify_tdata[29]", "verify_tdata[30]", "verify_tdata[31]"]
 reason = "bits 31 to 17 of a verify response are reserved and ignored, as the interface document's verify-response format gives"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the main reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["ingress_rst_n", "buffer_rst_n", "lane_rst_n", "table_rst_n", "order_rst_n", "egress_rst_n", "ring_main_rst_n"]
+modes = ["func"]
+reason = "test bypass of the reset synchronizer, which scan_mode = 0 closes in functional operation"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.first_stage"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_main.config_ack", "u_ring.u_main.status_request", "u_ring.u_main.main_ready",
+  "u_ring.u_registers.config_request", "u_ring.u_registers.status_ack", "u_ring.u_registers.ring_ready"]
+reason = "four-phase handshake levels and the two ready levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_main.snapshot_unique_count", "u_ring.u_main.snapshot_reference_count",
+  "u_ring.u_main.snapshot_partial_count", "u_ring.u_main.snapshot_verify_fail_count",
+  "u_ring.u_main.snapshot_probe_latency", "u_ring.u_main.snapshot_buffer_latency", "u_ring.u_main.snapshot_flags"]
+reason = "status snapshot, held on the engine side from status_request until the ring side acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.hold_combine_timeout", "u_ring.u_registers.hold_verify_timeout",
+  "u_ring.u_registers.hold_reset_epoch"]
+reason = "configuration, held on the ring side from config_request until the engine acknowledges it"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
