@@ -60,6 +60,8 @@ def read_liberty(path, wanted):
             key, value = attribute.groups()
             if pin is not None and len(group) == 3 and key in ("direction", "function"):
                 pin[key] = value
+            elif len(group) == 2 and key == "clock_gating_integrated_cell":
+                cell["gate"] = value
             elif ff is not None and len(group) == 3:
                 ff[key] = value
     return cells
@@ -141,7 +143,18 @@ def verilog(text):
     return Expression(text).parse()
 
 
+def clock_gate_module(name, cell):
+    """Latch-based clock gate: the enables pass while the clock is low."""
+    names = {pin["name"] for pin in cell["pins"] if pin["direction"] in ("input", "output")}
+    if cell["gate"] != "latch_posedge_precontrol" or names != {"CLK", "ENA", "SE", "GCLK"}:
+        raise ValueError(f"{name} is a clock gate of a kind without a model ({cell['gate']}, pins {sorted(names)})")
+    return (f"module {name} (GCLK, ENA, SE, CLK);\n  output GCLK;\n  input ENA, SE, CLK;\n  reg enable_latched;\n"
+            "  always @(*) if (!CLK) enable_latched = ENA | SE;\n  assign GCLK = CLK & enable_latched;\nendmodule\n")
+
+
 def cell_module(name, cell):
+    if cell.get("gate"):
+        return clock_gate_module(name, cell)
     if cell["other"]:
         raise ValueError(f"{name} has a {cell['other'][0]} group, which needs a model of its own")
     pins = [pin for pin in cell["pins"] if pin["direction"] in ("input", "output")]
