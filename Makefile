@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds equiv equiv-final report image early check-floorplan ci clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds equiv equiv-final report image image-routed early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -130,6 +130,14 @@ $(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
 	  || { tail -20 $(logs)/image.log; exit 1; }
 	@echo "picture: $@"
 
+# Picture of the routed layout
+image-routed: $(BUILD_DIR)/kudu_dde_routed.png
+$(BUILD_DIR)/kudu_dde_routed.png: $(BUILD_DIR)/13_final.odb flow/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -log $(logs)/image_routed.log flow/image.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(logs)/image_routed.log; exit 1; }
+	@echo "picture: $@"
+
 # Floorplan and scan targets, on the routed design
 check-floorplan: $(BUILD_DIR)/13_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config flow/config.mk \
@@ -153,6 +161,15 @@ ci:
 	$(MAKE) equiv equiv-final
 	$(MAKE) scan-shift scan-shift-fail
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
+
+# Whole sign-off
+# Rebuilds everything to GDS from the sources, runs the project's own checks and reports, then every check of the
+# sign-off on the routed design. It runs outside CI.
+signoff:
+	$(MAKE) gds image-routed
+	$(MAKE) check-floorplan check-floorplan-bad reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
+	$(MAKE) clock-report bank-slack
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure,constrained,exceptions,sdc,placement,macros,grid,routing,antenna,slack,clocks,electrical
 

@@ -1,7 +1,7 @@
 # kudu_dde clock, slack and floorplan checks
 
 # Timing reports read this stage, and the final stage's extracted parasitics when they are for it
-TIMING_STAGE ?= 9_cts
+TIMING_STAGE ?= 13_final
 export TIMING_STAGE
 ifeq ($(TIMING_STAGE),13_final)
 timing_spef = $(BUILD_DIR)/final.spef
