@@ -75,17 +75,21 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Scan ports
 # Chains 0 to 22 are clocked by clk and chain 23 by ring_clk. With scan_en low the inputs reach no register, and
-# nothing outside samples the outputs, so they are timed with no outside delay.
+# nothing outside samples the outputs, so they get the house budget of 30% of the period outside.
 set main_scan_in {}
 set main_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
   lappend main_scan_in "scan_in\[$chain\]"
   lappend main_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$main_edge 0 [get_ports $main_scan_in]
-set_input_delay {*}$ring_edge 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$main_edge 0 [get_ports $main_scan_out]
-set_output_delay {*}$ring_edge 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$main_edge -max 200 [get_ports $main_scan_in]
+set_input_delay {*}$main_edge -min 0 [get_ports $main_scan_in]
+set_input_delay {*}$ring_edge -max 3000 [get_ports {scan_in[23]}]
+set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$main_edge -max 200 [get_ports $main_scan_out]
+set_output_delay {*}$main_edge -min 0 [get_ports $main_scan_out]
+set_output_delay {*}$ring_edge -max 3000 [get_ports {scan_out[23]}]
+set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[23]}]
 
 # Resets
 # The resets carry no input delay, because they are asynchronous to both clocks. An input delay at the mean

@@ -16,6 +16,21 @@ output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# Scan ports in functional mode, 30% of their clock's period outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
