@@ -51,7 +51,8 @@ $(eval $(call stamp,macros,$(layout_common) flow/macros.tcl $(BUILD_DIR)/1_floor
 $(eval $(call stamp,pins,$(layout_common) flow/pins.tcl $(BUILD_DIR)/2_macros.odb,IO_PLACER_H IO_PLACER_V SOUTH_PIN_PITCH \
   WEST_PIN_PITCH PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS))
 $(eval $(call stamp,grid,$(layout_common) flow/grid.tcl $(BUILD_DIR)/3_pins.odb,TAP_CELL_NAME TAPCELL_DISTANCE \
-  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS))
+  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS \
+  PDN_MACRO_M5_STRAPS))
 $(eval $(call stamp,scan,$(layout_common) flow/scan.tcl $(BUILD_DIR)/4_grid.odb,SCAN_FLOP_MAP))
 $(eval $(call stamp,place,$(layout_common) flow/place.tcl $(FUNC_SDC) $(BUILD_DIR)/5_scan.odb,PLACE_DENSITY \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS))
@@ -125,7 +126,7 @@ report: $(BUILD_DIR)/7_resize.odb
 # Picture of the placed layout
 image: $(BUILD_DIR)/kudu_dde_placed.png
 $(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD_DIR)/7_resize.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(BUILD_DIR)/7_resize.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(logs)/image.log flow/image.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(logs)/image.log; exit 1; }
 	@echo "picture: $@"
@@ -133,7 +134,7 @@ $(BUILD_DIR)/kudu_dde_placed.png: $(BUILD_DIR)/7_resize.odb flow/image.tcl
 # Picture of the routed layout
 image-routed: $(BUILD_DIR)/kudu_dde_routed.png
 $(BUILD_DIR)/kudu_dde_routed.png: $(BUILD_DIR)/13_final.odb flow/image.tcl
-	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.6 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit -log $(logs)/image_routed.log flow/image.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(logs)/image_routed.log; exit 1; }
 	@echo "picture: $@"

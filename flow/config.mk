@@ -53,13 +53,16 @@ export SOUTH_PIN_PITCH = 0.32
 export WEST_PIN_PITCH = 0.48
 
 # Taps and power grid
-# Each strap set is width, spacing, pitch and offset in um, for a VDD and VSS pair. M7 only links M6 to the mesh.
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export TAPCELL_DISTANCE = 25
+
+# Each strap set is width, spacing, pitch and offset in um, for a VDD and VSS pair. M7 links M6 to the mesh, at the
+# mesh's pitch, and the macros get M5 straps of their own at a fine pitch over their M4 supply pins.
 export PDN_M5_STRAPS = 0.12 0.072 5.4 0.3
 export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
-export PDN_M7_STRAPS = 0.288 0.096 21.6 2.7
+export PDN_M7_STRAPS = 0.288 0.096 10.8 2.7
 export PDN_M8_STRAPS = 1.6 1.0 10.8 2.0
+export PDN_MACRO_M5_STRAPS = 0.12 0.072 1.08 0.3
 export PDN_M9_STRAPS = 1.6 1.0 10.8 2.0
 
 # Scan

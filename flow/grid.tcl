@@ -17,8 +17,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Add a strap pair set from the settings
-proc add_straps {grid layer} {
-  lassign $::env(PDN_${layer}_STRAPS) width spacing pitch offset
+proc add_straps {grid setting} {
+  lassign $::env(PDN_${setting}_STRAPS) width spacing pitch offset
+  set layer [lindex [split $setting _] end]
   add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 
@@ -37,10 +38,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the macros' M4 supply pins to the M5 straps over them
+# Join the macros' M4 supply pins to dense M5 straps over them
+# With only the core's M5 straps, a register file met one strap pair and read the worst static drop of the die.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} -orient {R0 MY} \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_straps macros MACRO_M5
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
