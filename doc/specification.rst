@@ -466,11 +466,28 @@ At 2:1 that is 452.6 x 226.3 um.
 
 The first full-size placement (run p1) measured 18,993 um² of cells, well over the 14,000 um² estimate, because scan
 flops replace plain ones after synthesis and repair adds buffers.
-The core is therefore sized from the placed area plus about 8% for the clock tree and hold buffers, 20,500 um².
-With the 45,412 um² of macros at 58%, the core is 476.7 x 238.4 um (113,640 um²) and the die 481.0 x 242.7 um.
-The outline is a rectangle with the long edge south.
-It is fixed at RTL freeze from the routed cell area of the first full pass and does not grow after that.
-Until then the sizes in this section follow the 452 x 226 um estimate, and the bands widen in proportion.
+Until RTL freeze the core was sized from that placed area plus about 8% for the clock tree and hold buffers.
+
+The outline is now fixed from the routed cell area of the first full pass (run r1), 21,013 um² without fill, decap or
+tap cells, and the 45,412 um² of macros at 58%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Size (um)
+     - Area (um²)
+   * - Core (886 rows of 8,866 sites)
+     - 478.764 x 239.220
+     - 114,530
+   * - Die (2.16 um margin)
+     - 483.084 x 243.540
+     - 117,650
+
+The outline is a rectangle with the long edge south, and it does not grow after freeze.
+The band heights below follow the 452 x 226 um estimate, and the bands are widened in proportion on the fixed
+outline.
 
 Bands
 -----
@@ -648,6 +665,8 @@ Power grid
 M1 and M2 carry the rails.
 M5 and M6 straps cross the M4 supply pins of the macros.
 An M8 and M9 mesh covers the whole die, and its M9 straps are the supply pins of the block.
+M7 straps join M6 to the mesh at the mesh's pitch of 10.8 um.
+Over the macros, M5 straps at a pitch of 1.08 um reach every M4 supply pin, because a register file that met a single pair of core straps had the worst drop of the die (8.4% in run r1).
 
 .. list-table::
    :header-rows: 1
@@ -714,6 +733,7 @@ Scan
 
 The design has full scan.
 Flops are swapped for ``SDFH`` scan flops after the floorplan and stitched by location after global placement.
+Once the clock tree is built, each chain keeps its flops and is reordered by clock net, latest arrival first, so that shift hold is met with few delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -730,7 +750,7 @@ Flops are swapped for ``SDFH`` scan flops after the floorplan and stitched by lo
      - Ring-domain flops
 
 No chain changes clock, so no lockup latches are needed.
-With about 26,000 flops (estimate), a main chain is about 1,100 flops long.
+With 28,075 scan flops, chains 0 to 22 hold 1,204 or 1,205 flops and chain 23 holds 371.
 In mode ``shift`` both clocks run at 10 ns from the tester, and ``scan_en`` gets a buffer tree.
 
 Verification
@@ -769,3 +789,32 @@ The self-checking testbench is written from this specification and the interface
      - ``rst_n`` and ``ring_rst_n`` swept across configuration writes, so that a reset meets every cycle of a handshake between the clocks.
    * - ``random``
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
+
+Besides the sign-off, the project's own checks run under ``make signoff``.
+Each was seen to fail on a bad input of its own target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Check
+   * - ``reset-x``
+     - From an unknown state, after each reset at its minimum length, no control output of the RTL or the synthesized netlist is unknown for 2,466 ``clk`` cycles.
+   * - ``scan-shift``
+     - The chains of the final netlist are traced from ``scan_out`` back to ``scan_in``, and a pattern shifted through all 24 chains comes back, with the inversion of each QN-only flop counted.
+   * - ``check-floorplan``
+     - Utilization against 58%, SLVT at most 25% of cells, macro places and orientations, keep-outs, pin sides, order and layers, routing layers and scan flops, on the routed DEF.
+   * - ``equiv-final``
+     - The routed netlist equals the RTL with scan held off.
+   * - ``clock-report``
+     - Insertion delay of both clocks, the spread of the port registers around the mean arrival, and each SRAM's clock lead, in both modes at both corners.
+   * - ``bank-slack``
+     - The worst setup slack into and out of each of the 34 macros, written as a table.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit afaf554.
+From freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The outline in Area and outline and the pin order in Pins are fixed with it.

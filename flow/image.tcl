@@ -21,4 +21,4 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.25 $::env(IMAGE_PNG)
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_PNG)
