@@ -50,7 +50,8 @@ set rule [join [lmap width $widths {string repeat = $width}] "  "]
 set title "Setup slack by macro"
 set text [list $title [string repeat = [string length $title]] ""]
 lappend text "Worst setup slack into the inputs and out of the outputs of each macro of ``$stage.odb``, reported on\
-  $date at the $corner corner in $mode mode, with parasitics $parasitics."
+  $date at the $corner corner in $mode mode, with parasitics $parasitics. This file is written by\
+  ``make bank-slack`` (``flow/bank_slack.tcl``)."
 lappend text "" $rule
 foreach row $cells {
   lappend text [string trimright [join [lmap value $row width $widths {format %-*s $width $value}] "  "]]

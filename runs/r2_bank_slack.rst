@@ -1,7 +1,7 @@
 Setup slack by macro
 ====================
 
-Worst setup slack into the inputs and out of the outputs of each macro of ``13_final.odb``, reported on 2026-12-24 18:25 at the slow corner in func mode, with parasitics extracted (final.spef).
+Worst setup slack into the inputs and out of the outputs of each macro of ``13_final.odb``, reported on 2026-12-24 18:33 at the slow corner in func mode, with parasitics extracted (final.spef). This file is written by ``make bank-slack`` (``flow/bank_slack.tcl``).
 
 =================================  ================  =================  ==========================================================
 Macro                              Into inputs (ps)  From outputs (ps)  Other end of the worse path
