@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds equiv equiv-final report image image-routed early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final report image image-routed early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -109,6 +109,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/13_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(logs)/gds.log 2>&1 || { tail -20 $(logs)/gds.log; exit 1; }
 	@echo "GDS: $@"
 
+# Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+views: $(BUILD_DIR)/final.gds
+	@for corner in slow fast; do \
+	  log=$(logs)/views_$$corner.log; \
+	  CORNER=$$corner $(layout_run) -log $$log flow/views.tcl > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SHIFT_SDC) $(BUILD_DIR)/views/
+	@ls $(BUILD_DIR)/views
+
 # Equivalence of the synthesized netlist with the RTL
 equiv: $(BUILD_DIR)/synth/kudu_dde.v
 	$(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
@@ -167,7 +176,7 @@ ci:
 # Rebuilds everything to GDS from the sources, runs the project's own checks and reports, then every check of the
 # sign-off on the routed design. It runs outside CI.
 signoff:
-	$(MAKE) gds image-routed
+	$(MAKE) gds image-routed views
 	$(MAKE) check-floorplan check-floorplan-bad reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff

@@ -2,8 +2,10 @@ Runs
 ====
 
 Each run of the full-size design that decided something has a record in this folder. Figures are at SS
-(0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty. Until the clock tree is built they use ideal
-clocks, and until routing they use placement parasitics.
+(0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty, and hold is at FF. Until the clock tree is built they
+use ideal clocks, and until routing they use placement parasitics. Routed figures are the flow's own timer on
+extracted parasitics, and the records give the sign-off's figures beside them. ``signoff.csv`` holds the main
+figures of the last whole sign-off run, which the sign-off's record check compares against.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,23 @@ clocks, and until routing they use placement parasitics.
      - not routed
      - 18,778
      - 476.7 x 238.4
+   * - r1_first_route
+     - 669e136
+     - routed, repaired, whole sign-off
+     - +15.0
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 21,013
+     - 476.7 x 238.4
+   * - r2_frozen_outline
+     - see record
+     - routed, repaired, whole sign-off
+     - +29.7
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 20,397
+     - 478.8 x 239.2
