@@ -1,0 +1,80 @@
+=============================
+kudu-dde integration notes
+=============================
+
+kudu-dde is delivered as one flat hard block. This page lists what you receive and what the block expects of
+the chip around it. The ports, formats and rules of operation are in the interface document.
+
+Views
+=====
+
+``make views`` writes the views of the routed design into ``build/kudu_dde/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - Layout, with the kit's cells as instances and the 34 macros as empty cells to be replaced by their own layout
+   * - ``kudu_dde.lef``
+     - Abstract: outline, pins and obstructions of every layer in use
+   * - ``kudu_dde_slow.lib``, ``kudu_dde_fast.lib``
+     - Timing models at SS and FF, each written in a session with only its own corner loaded, from the functional constraints without driving cells
+   * - ``final.v``
+     - Netlist of the routed design
+   * - ``final.spef``
+     - Extracted parasitics of the routed design
+   * - ``kudu_dde.func.sdc``, ``kudu_dde.shift.sdc``
+     - Constraints of the functional and the scan shift mode
+
+Outline and pins
+================
+
+The die is 483.084 x 243.540 um with the long edge south, and it is fixed.
+The stream ports (ingress, egress, descriptor and verify) lie along the south edge in the fabric's order on M5 and M7.
+Clocks, resets, scan and ring ports lie on the west edge on M4 and M6, with ``clk`` at the south end and ``ring_clk`` at the north end.
+Signals use M1 to M7 only, so M8 and M9 above the block are free for the chip's supply.
+
+Supply
+======
+
+VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
+Feed them from above at points spread over the block, not from its edges.
+Run r1 drew 389 mW on the bench's workload at TT, of which the macros took 315 mW under the assumed 5 mW and 2 mW each.
+
+Clocks and timing
+=================
+
+The port budgets in the constraints count from the mean clock arrival at the block's registers, so the parent
+times its own registers against that arrival and does not add the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock arrival at the registers (run r2)
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``, mean
+     - 322
+     - 224
+   * - ``clk``, port registers, mean
+     - 321
+     - 224
+   * - ``ring_clk``, mean
+     - 174
+     - 109
+
+``clk`` and ``ring_clk`` are asynchronous to each other.
+Both resets are asserted asynchronously and released through synchronizers in the block.
+
+Test
+====
+
+The block has 24 scan chains with their own ``scan_in`` and ``scan_out`` ports.
+Chains 0 to 22 run on ``clk`` and hold 1,204 or 1,205 flops, and chain 23 runs on ``ring_clk`` and holds 371.
+``scan_mode`` must be held high for the whole test, which hands both resets to the tester, and ``scan_en`` selects shift.
+Shift runs at 100 MHz on both clocks.
+Each scan flop has only an inverted output, so a chain returns its pattern inverted where it holds an odd number of flops.
