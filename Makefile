@@ -159,8 +159,10 @@ early: $(BUILD_DIR)/7_resize.odb
 
 # Continuous integration
 # The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
-# the project's layout and scan checks, the early sign-off on the placed design, equivalence of both netlists with
-# the RTL, and sign-off's constraint, layout and timing checks on the routed design.
+# the project's layout and scan checks, the early sign-off on the placed design (which covers unconstrained
+# endpoints and constraints that match nothing), equivalence of both netlists with the RTL, and the sign-off's
+# structure, layout, slack and electrical checks on the routed design. Its constraint and clock checks on the routed
+# design take over an hour, so they run under make signoff only.
 ci:
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
@@ -181,7 +183,7 @@ signoff:
 	$(MAKE) clock-report bank-slack
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff
 
-CI_LAYOUT_CHECKS = structure,constrained,exceptions,sdc,placement,macros,grid,routing,antenna,slack,clocks,electrical
+CI_LAYOUT_CHECKS = structure,placement,macros,grid,routing,antenna,slack,electrical
 
 clean:
 	rm -rf $(BUILD_DIR)
