@@ -51,7 +51,7 @@ figures of the last whole sign-off run, which the sign-off's record check compar
      - 21,013
      - 476.7 x 238.4
    * - r2_frozen_outline
-     - see record
+     - 6fe818c
      - routed, repaired, whole sign-off
      - +29.7
      - 0
