@@ -5,7 +5,8 @@ Each run of the full-size design that decided something has a record in this fol
 (0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty, and hold is at FF. Until the clock tree is built they
 use ideal clocks, and until routing they use placement parasitics. Routed figures are the flow's own timer on
 extracted parasitics, and the records give the sign-off's figures beside them. ``signoff.csv`` holds the main
-figures of the last whole sign-off run, which the sign-off's record check compares against.
+figures of the last whole sign-off run (r2), written by ``signoff run --record``, which the sign-off's record check
+compares against.
 
 .. list-table::
    :header-rows: 1

@@ -65,19 +65,30 @@ equivalence of the synthesized and the routed netlist with the RTL.
 Sign-off
 --------
 
-See ``signoff.csv`` for the recorded figures. Every check of the whole run is listed below with its time on 8
-threads, in the order it ended::
+The whole run ended ``SIGNOFF PASS kudu_dde: 28 passed`` (frozen, antenna, rebuilt, levels, faults and record not
+applicable) in 2 h 7 min on 8 threads, and wrote ``signoff.csv``. Its main figures::
 
-  PASS  structure    7 of 7       PASS  power        4 of 4
-  PASS  design       14 of 14     PASS  electrical   13 of 13
-  PASS  bench        15 of 15     PASS  parasitics   3 of 3
-  PASS  coverage     3 of 3       PASS  slack        36 of 36
-  PASS  equiv        6 of 6       PASS  corners      11 of 11
-  PASS  gatesim      22 of 22     PASS  macros       11 of 11
-  PASS  mutants      2 of 2       PASS  ir           2 of 2
-  PASS  rtl          7 of 7       PASS  lvs          7 of 7
-  PASS  grid         7 of 7       PASS  drc          3 of 3
-  PASS  crossings    10 of 10
+  setup_slack_ns=0.029795 hold_slack_ns=0.005448 power_mw=388.08 cell_area_um2=20397
+  die_area_um2=1.1765e+05 wire_length_um=1.4653e+06 synth_cells=85319 timed_endpoints=1.5347e+05
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r2 figure
+   * - slack
+     - setup +29.8 ps, hold +5.4 ps, both modes at every corner
+   * - ir
+     - 2.60% (18.2 mV), against 8.4% in r1
+   * - clocks
+     - latency 328 ps, skew 43.8 ps, port-register skew 26.9 ps, clock slew 41 ps
+   * - placement
+     - 57.9% utilization by the sign-off's count
+   * - electrical, sdc, crossings, structure, mutants
+     - pass, each of them a failure in r1
+
+Every other check passed as well: lock, size, design, bench, coverage, equiv, gatesim, rtl, grid, power,
+parasitics, corners, macros, lvs, drc, routing, exceptions, constrained and goals.
 
 Open
 ----
