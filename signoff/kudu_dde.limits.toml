@@ -104,3 +104,8 @@ max = 9
 [[goal]]
 figure = "bench_probe_cycles"
 max = 9
+
+# Outline fixed at RTL freeze, die 483.084 x 243.540 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 117650.3
