@@ -32,7 +32,9 @@ bank-slack: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	@cat $(BUILD_DIR)/reports/bank_slack.rst
 
 # The floorplan check on bad copies of a stage's DEF, each of which it must reject
+# Given the abstract (PIN_ABSTRACT), it also gets a pin table with two bus bits swapped.
 BAD_COPY_STAGE ?= 7_resize
 check-floorplan-bad: $(BUILD_DIR)/$(BAD_COPY_STAGE).odb
 	python3 scripts/check_floorplan_bad.py --def $(BUILD_DIR)/$(BAD_COPY_STAGE).def --jobs $(THREADS) \
-	  --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(if $(PIN_ABSTRACT),--abstract $(PIN_ABSTRACT))

@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -13,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 import check_floorplan
 
 CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_floorplan.py")
+PIN_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pin_table.py")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LVT_SUFFIX = re.compile(r"_ASAP7_75t_L$")
 
 
@@ -57,11 +60,28 @@ def write_copy(source, target, changes):
             copy.write(changes[number](line) if number in changes else line)
 
 
-def run_check(def_file, arguments):
-    command = [sys.executable, CHECK, "--def", def_file, "--config", arguments.config, "--lef", *arguments.lef]
+def run_check(def_file, arguments, pin_table=None):
+    command = [sys.executable, CHECK, "--def", def_file, "--config", arguments.config, "--lef", *arguments.lef,
+               "--spec", arguments.spec, "--rtl", arguments.rtl]
+    if pin_table:
+        command += ["--pin-table", pin_table]
     result = subprocess.run(command, capture_output=True, text=True)
     failed = dict(re.findall(r"^FAIL ([^:]+): (.*)$", result.stdout, re.MULTILINE))
     return result.returncode, failed, result.stdout + result.stderr
+
+
+def swap_lef_pins(source, target, first, second):
+    text = open(source).read()
+    pattern = r"(  PIN {}\n.*?  END {}\n)"
+    blocks = [re.search(pattern.format(re.escape(name), re.escape(name)), text, re.DOTALL) for name in (first, second)]
+    if not all(blocks):
+        raise ValueError(f"{source} has no pin {first} or {second}")
+    shapes = [re.search(r"    PORT\n.*?    END\n", block.group(1), re.DOTALL).group(0) for block in blocks]
+    swapped = {first: blocks[0].group(1).replace(shapes[0], shapes[1]),
+               second: blocks[1].group(1).replace(shapes[1], shapes[0])}
+    for name, block in zip((first, second), blocks):
+        text = text.replace(block.group(1), swapped[name])
+    open(target, "w").write(text)
 
 
 def replace_word(old, new):
@@ -73,12 +93,27 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="a DEF that passes the check")
     parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--spec", default=os.path.join(ROOT, "doc", "specification.rst"),
+                        help="specification, whose Pins section holds the frozen order")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "kudu_dde.sv"), help="top-level RTL, for the bus widths")
+    parser.add_argument("--abstract", help="abstract of the block, whose pin table is also checked")
     parser.add_argument("--jobs", type=int, default=1, help="checks run at once")
     arguments = parser.parse_args()
 
-    # Check the good DEF
+    # Check the good DEF, with the pin table of the good abstract
     print(f"checking {arguments.def_file}", flush=True)
-    status, failed, output = run_check(arguments.def_file, arguments)
+    good_table = None
+    if arguments.abstract:
+        good_table = os.path.join(tempfile.mkdtemp(prefix="check_floorplan_good_"), "pins.csv")
+        tabulate = subprocess.run([sys.executable, PIN_TABLE, "--lef", arguments.abstract, "--out", good_table],
+                                  capture_output=True, text=True)
+        if tabulate.returncode:
+            print(tabulate.stdout + tabulate.stderr)
+            print("FAIL the pin table of the abstract was not written")
+            return 1
+    status, failed, output = run_check(arguments.def_file, arguments, good_table)
+    if good_table:
+        shutil.rmtree(os.path.dirname(good_table))
     good = status == 0 and not failed
     print(f"{'PASS' if good else 'FAIL'} good copy: " + ("accepted" if good else f"rejected by {', '.join(failed)}"),
           flush=True)
@@ -144,12 +179,30 @@ def main():
     # Write the bad copies and check them
     with tempfile.TemporaryDirectory(prefix="check_floorplan_bad_") as folder:
         copies = {}
+        tables = {}
         for index, (name, (check, detail, changes)) in enumerate(cases.items()):
             copies[name] = os.path.join(folder, f"bad_{index}.def")
             print(f"writing {name}: {detail}", flush=True)
             write_copy(arguments.def_file, copies[name], changes)
+
+        # Swap two bus bits in a copy of the abstract and tabulate it
+        if arguments.abstract:
+            name = "swapped bits in the pin table"
+            bad_abstract = os.path.join(folder, "bad.lef")
+            tables[name] = os.path.join(folder, "bad_pins.csv")
+            print(f"writing {name}: descriptor_tdata[40] and [41] swapped in the abstract", flush=True)
+            swap_lef_pins(arguments.abstract, bad_abstract, "descriptor_tdata[40]", "descriptor_tdata[41]")
+            tabulate = subprocess.run([sys.executable, PIN_TABLE, "--lef", bad_abstract, "--out", tables[name]],
+                                      capture_output=True, text=True)
+            if tabulate.returncode:
+                print(tabulate.stdout + tabulate.stderr)
+                print("FAIL the pin table of the bad abstract was not written")
+                return 1
+            cases[name] = ("pin table order", "descriptor_tdata[40] and [41]", {})
+            copies[name] = arguments.def_file
         with ThreadPoolExecutor(max_workers=max(arguments.jobs, 1)) as pool:
-            results = dict(zip(cases, pool.map(lambda name: run_check(copies[name], arguments), cases)))
+            results = dict(zip(cases, pool.map(lambda name: run_check(copies[name], arguments, tables.get(name)),
+                                               cases)))
 
     passed = 1 if good else 0
     for name, (check, detail, changes) in cases.items():
