@@ -116,6 +116,7 @@ views: $(BUILD_DIR)/final.gds
 	  CORNER=$$corner $(layout_run) -log $$log flow/views.tcl > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SHIFT_SDC) $(BUILD_DIR)/views/
+	python3 scripts/pin_table.py --lef $(BUILD_DIR)/views/kudu_dde.lef --out $(BUILD_DIR)/views/south_pins.csv
 	@ls $(BUILD_DIR)/views
 
 # Equivalence of the synthesized netlist with the RTL
@@ -149,9 +150,10 @@ $(BUILD_DIR)/kudu_dde_routed.png: $(BUILD_DIR)/13_final.odb flow/image.tcl
 	@echo "picture: $@"
 
 # Floorplan and scan targets, on the routed design
+# Given the pin table of the abstract (PIN_TABLE), it is held to the frozen order too.
 check-floorplan: $(BUILD_DIR)/13_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/final.def --config flow/config.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(if $(PIN_TABLE),--pin-table $(PIN_TABLE))
 
 # Constraints and taps on the placed design
 early: $(BUILD_DIR)/7_resize.odb
@@ -179,7 +181,9 @@ ci:
 # sign-off on the routed design. It runs outside CI.
 signoff:
 	$(MAKE) gds image-routed views
-	$(MAKE) check-floorplan check-floorplan-bad reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
+	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
+	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
+	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff
 
