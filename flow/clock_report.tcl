@@ -102,6 +102,109 @@ foreach group {ingress egress descriptor verify ring "all on clk"} {
 set unregistered [lmap {group names} $bare {format "%s %d (%s)" $group [llength $names] [lindex $names 0]}]
 lappend lines "ports that reach no register through buffers alone: [join $unregistered {, }]"
 
+# Sort the clock network's cells by role, from their library cells
+proc clock_role {master} {
+  if {![dict exists $::roles $master]} {
+    set cell [lindex [get_lib_cells */$master] 0]
+    if {$cell eq ""} {
+      dict set ::roles $master other
+    } elseif {[get_property $cell is_clock_gate]} {
+      dict set ::roles $master gate
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set ::roles $master buffer
+    } else {
+      dict set ::roles $master other
+    }
+  }
+  dict get $::roles $master
+}
+set roles {}
+
+# Walk back from a clock net through buffers and inverters to a clock gate or a port
+# A cell of any other kind on the way is an error, since the register could then be neither counted nor left out.
+proc clock_source {net} {
+  set start $net
+  set path {}
+  while {![dict exists $::sources $net]} {
+    lappend path $net
+    if {[llength [$net getBTerms]]} {
+      set found port
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set role [clock_role [[$inst getMaster] getName]]
+    if {$role eq "gate"} {
+      set found gate
+      break
+    }
+    if {$role ne "buffer"} {
+      error "clock net [$start getName] passes [$inst getName] ([[$inst getMaster] getName])"
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    set net [$input getNet]
+  }
+  if {![info exists found]} {
+    set found [dict get $::sources $net]
+  }
+  foreach step $path {
+    dict set ::sources $step $found
+  }
+  return $found
+}
+set sources {}
+
+# Count the registers behind a clock gate in each unit
+# A unit is a top-level instance of kudu_dde, named by the hierarchy up to its first u_ level. Macros are left out.
+set units {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name [get_property $pin instance]]
+  if {[dict exists $macros $name]} {
+    continue
+  }
+  set unit top
+  set prefix {}
+  foreach level [split $name .] {
+    lappend prefix $level
+    if {[string match u_* $level]} {
+      set unit [join $prefix .]
+      break
+    }
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict incr units $unit
+  dict incr units "$unit gated" [expr {[clock_source [$iterm getNet]] eq "gate"}]
+}
+lappend lines ""
+lappend lines "clock gating: registers whose clock passes a clock gate, by top-level instance"
+lappend lines [format "%-22s %9s %9s %8s" unit registers gated share]
+set total 0
+set total_gated 0
+foreach unit [lsort -dictionary [dict keys $units]] {
+  if {[string match "* gated" $unit]} {
+    continue
+  }
+  set count [dict get $units $unit]
+  set gated [dict get $units "$unit gated"]
+  incr total $count
+  incr total_gated $gated
+  lappend lines [format "%-22s %9d %9d %7.1f%%" $unit $count $gated [expr {100.0 * $gated / $count}]]
+}
+lappend lines [format "%-22s %9d %9d %7.1f%%" total $total $total_gated [expr {100.0 * $total_gated / $total}]]
+
 # Compare each SRAM clock pin with the registers that launch into it and capture from it
 # A positive lead means the SRAM is clocked before its launching registers, which is what covers its hold.
 lappend lines ""
