@@ -7,7 +7,7 @@ ifeq ($(TIMING_STAGE),13_final)
 timing_spef = $(BUILD_DIR)/final.spef
 endif
 
-.PHONY: clock-report bank-slack check-floorplan-bad
+.PHONY: clock-report bank-slack check-floorplan-bad hold-buffers
 
 # Clock insertion, port register skew and SRAM clock lead, one session for each mode and corner
 clock-report: $(BUILD_DIR)/$(TIMING_STAGE).odb
@@ -38,3 +38,10 @@ check-floorplan-bad: $(BUILD_DIR)/$(BAD_COPY_STAGE).odb
 	python3 scripts/check_floorplan_bad.py --def $(BUILD_DIR)/$(BAD_COPY_STAGE).def --jobs $(THREADS) \
 	  --config flow/config.mk --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  $(if $(PIN_ABSTRACT),--abstract $(PIN_ABSTRACT))
+
+# Hold buffers of the final database by the class of path they serve
+hold-buffers: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	CORNER=slow $(layout_run) -log $(BUILD_DIR)/logs/hold_buffers.log flow/hold_buffers.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/hold_buffers.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/hold_buffers.txt
