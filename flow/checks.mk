@@ -22,10 +22,15 @@ clock-report: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	  done; \
 	done
 
-# Worst setup slack into and out of every macro, slow corner, functional mode
+# Worst setup slack into and out of every bank and macro, slow corner, functional mode
+# The record names the run (RUN_NAME, such as r3) and the commit of the checkout.
+RUN_NAME ?=
+RUN_COMMIT := $(shell git describe --always --dirty 2>/dev/null)
 bank-slack: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@test -n "$(RUN_NAME)" || { echo "bank-slack: give the run's name, as in make bank-slack RUN_NAME=r3"; exit 1; }
+	@test -n "$(RUN_COMMIT)" || { echo "bank-slack: the checkout has no commit"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/logs
-	corner=slow; MODE=func CORNER=$$corner TIMING_SPEF=$(timing_spef) \
+	corner=slow; MODE=func CORNER=$$corner TIMING_SPEF=$(timing_spef) RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMIT) \
 	  $(layout_run) -log $(BUILD_DIR)/logs/bank_slack.log flow/bank_slack.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/bank_slack.log; exit 1; }
 	@grep -E "^(bank slack|worst)" $(BUILD_DIR)/logs/bank_slack.log
