@@ -180,11 +180,12 @@ ci:
 # Rebuilds everything to GDS from the sources, runs the project's own checks and reports, then every check of the
 # sign-off on the routed design. It runs outside CI.
 signoff:
+	@test -n "$(RUN_NAME)" || { echo "signoff: give the run's name, as in make signoff RUN_NAME=r3"; exit 1; }
 	$(MAKE) gds image-routed views
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
-	$(MAKE) clock-report bank-slack
+	$(MAKE) clock-report bank-slack hold-buffers
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure,placement,macros,grid,routing,antenna,slack,electrical
