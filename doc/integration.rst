@@ -20,6 +20,8 @@ Views
      - Layout, with the kit's cells as instances and the 34 macros as empty cells to be replaced by their own layout
    * - ``kudu_dde.lef``
      - Abstract: outline, pins and obstructions of every layer in use
+   * - ``south_pins.csv``
+     - South-edge pin order of the abstract, west to east, each run of a bus with its first and last pin, layers and x range
    * - ``kudu_dde_slow.lib``, ``kudu_dde_fast.lib``
      - Timing models at SS and FF, each written in a session with only its own corner loaded, from the functional constraints without driving cells
    * - ``final.v``

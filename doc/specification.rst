@@ -804,13 +804,15 @@ Each was seen to fail on a bad input of its own target.
    * - ``scan-shift``
      - The chains of the final netlist are traced from ``scan_out`` back to ``scan_in``, and a pattern shifted through all 24 chains comes back, with the inversion of each QN-only flop counted.
    * - ``check-floorplan``
-     - Utilization against 58%, SLVT at most 25% of cells, macro places and orientations, keep-outs, pin sides, order and layers, routing layers and scan flops, on the routed DEF.
+     - Utilization against 58%, SLVT at most 25% of cells, macro places and orientations, keep-outs, pin sides, order and layers, routing layers and scan flops, on the routed DEF. The south order is read from the table in Pins above, with the bus widths of the RTL, and the pin table of the abstract is held to it as well.
    * - ``equiv-final``
      - The routed netlist equals the RTL with scan held off.
    * - ``clock-report``
-     - Insertion delay of both clocks, the spread of the port registers around the mean arrival, and each SRAM's clock lead, in both modes at both corners.
+     - Insertion delay of both clocks, the spread of the port registers around the mean arrival, and each SRAM's clock lead, in both modes at both corners, and the share of registers whose clock passes a clock gate, by top-level instance.
    * - ``bank-slack``
-     - The worst setup slack into and out of each of the 34 macros, written as a table.
+     - The worst setup slack into and out of each buffer bank, table bank and the commit queue, with the other end of each path, and of each of the 34 macros, written as a table that names the run and the commit.
+   * - ``hold-buffers``
+     - The hold buffers of the final database, classed by the paths they serve: scan shift, input ports, SRAM inputs, crossings between the clocks, register to register inside ``clk``, and other.
 
 RTL freeze
 ==========
