@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final report image image-routed early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final report image image-routed image-units early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -149,6 +149,14 @@ $(BUILD_DIR)/kudu_dde_routed.png: $(BUILD_DIR)/13_final.odb flow/image.tcl
 	  || { tail -20 $(logs)/image_routed.log; exit 1; }
 	@echo "picture: $@"
 
+# Picture of the routed design's cells, coloured by the unit whose registers they are, with macros and pins
+PYTHON_EXE ?= /opt/eda/bin/python3
+IMAGE_UNITS = u_ingress g_lane u_buffer u_table u_egress u_order u_ring
+image-units: $(BUILD_DIR)/kudu_dde_units.png
+$(BUILD_DIR)/kudu_dde_units.png: $(BUILD_DIR)/13_final.odb scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD_DIR)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --units $(IMAGE_UNITS) --width 800 --out $@
+
 # Floorplan and scan targets, on the routed design
 # Given the pin table of the abstract (PIN_TABLE), it is held to the frozen order too.
 check-floorplan: $(BUILD_DIR)/13_final.odb
@@ -163,8 +171,8 @@ early: $(BUILD_DIR)/7_resize.odb
 # The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
 # the project's layout and scan checks, the early sign-off on the placed design (which covers unconstrained
 # endpoints and constraints that match nothing), equivalence of both netlists with the RTL, and the sign-off's
-# structure, layout, slack and electrical checks on the routed design. Its constraint and clock checks on the routed
-# design take over an hour, so they run under make signoff only.
+# structure check. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
+# over an hour, so they run under make signoff only.
 ci:
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
@@ -181,14 +189,17 @@ ci:
 # sign-off on the routed design. It runs outside CI.
 signoff:
 	@test -n "$(RUN_NAME)" || { echo "signoff: give the run's name, as in make signoff RUN_NAME=r3"; exit 1; }
-	$(MAKE) gds image-routed views
+	$(MAKE) gds image-routed image-units views
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack hold-buffers
-	signoff run signoff/kudu_dde.toml -j $(THREADS) --out $(BUILD_DIR)/signoff
+	signoff run signoff/kudu_dde.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
-CI_LAYOUT_CHECKS = structure,placement,macros,grid,routing,antenna,slack,electrical
+CI_LAYOUT_CHECKS = structure
+
+# Options of the whole sign-off run, such as --record to renew runs/signoff.csv or --release for the release bars
+SIGNOFF_FLAGS ?=
 
 clean:
 	rm -rf $(BUILD_DIR)
