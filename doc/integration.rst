@@ -70,7 +70,27 @@ times its own registers against that arrival and does not add the block's insert
      - 109
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
-Both resets are asserted asynchronously and released through synchronizers in the block.
+
+Resets
+======
+
+Both resets are active low and are sampled, not applied asynchronously.
+Each passes a two-flop synchronizer and, in the main domain, a pipelined reset tree, so assertion takes effect 3 ``clk`` cycles after the pin falls, and only while the clock runs.
+The chip must keep both clocks running during either reset and must hold the pins low for at least these lengths:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 64 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+
+The ports' behaviour from the first sampled cycle is given in the interface document, section Resets at the ports.
+In ``scan_mode`` the synchronizers are bypassed and the pins act directly, so the tester controls reset.
 
 Test
 ====
