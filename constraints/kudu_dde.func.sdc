@@ -94,19 +94,25 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[23]}]
 # Resets
 # The resets carry no input delay, because they are asynchronous to both clocks. An input delay at the mean
 # arrival would also add the clock tree's insertion delay to a path that the bound below already covers.
+set main_reset_stage [get_pins {u_main_reset_sync.u_sync.first_stage*/D}]
+set ring_reset_stage [get_pins {u_ring_reset_sync.u_sync.first_stage*/D}]
 # rst_n is asynchronous, and with the test bypass closed only the first stage of its synchronizer samples it.
-# Bound its flight to one clk period and drop the hold check.
-set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Bound its flight into that stage to one clk period and drop the hold check.
+set_max_delay 666.6 -ignore_clock_latency -from [get_ports rst_n] -to $main_reset_stage
+set_false_path -hold -from [get_ports rst_n] -to $main_reset_stage
 # ring_rst_n is asynchronous, and with the test bypass closed only the first stage of its synchronizer samples it.
-# Bound its flight to one ring_clk period and drop the hold check.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+# Bound its flight into that stage to one ring_clk period and drop the hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
 
 # Clock crossings
+set ring_side [get_pins {u_ring.u_registers.u_*_sync.first_stage*/D u_ring.u_registers.*_copy*/D}]
+set main_side [get_pins {u_ring.u_main.u_*_sync.first_stage*/D u_ring.u_main.cfg_*_timeout*/D
+  u_ring.u_main.cfg_reset_epoch*/D}]
 # clk and ring_clk are asynchronous and meet only at handshake synchronizers, whose held data must settle within
-# one clk period. Bound both directions to it and drop the hold checks.
-set_max_delay 666.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 666.6 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# one clk period. Bound the paths into the first stages and into the registers that take the held data to that
+# period in both directions, and drop their hold checks.
+set_max_delay 666.6 -ignore_clock_latency -from [get_clocks clk] -to $ring_side
+set_max_delay 666.6 -ignore_clock_latency -from [get_clocks ring_clk] -to $main_side
+set_false_path -hold -from [get_clocks clk] -to $ring_side
+set_false_path -hold -from [get_clocks ring_clk] -to $main_side

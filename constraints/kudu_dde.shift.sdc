@@ -71,9 +71,13 @@ set_output_delay {*}$ring_edge -max $tester_delay $ring_out
 set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Clock crossings
-# No chain changes clock, and the functional crossings still end at synchronizers, so the tester's two clocks are
-# kept apart. Bound both directions to one period and drop the hold checks.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set ring_side [get_pins {u_ring.u_registers.u_*_sync.first_stage*/D u_ring.u_registers.*_copy*/D}]
+set main_side [get_pins {u_ring.u_main.u_*_sync.first_stage*/D u_ring.u_main.cfg_*_timeout*/D
+  u_ring.u_main.cfg_reset_epoch*/D}]
+# No chain changes clock, but the functional crossings still end at handshake synchronizers and the registers that
+# take their held data. Bound the paths into these to one period in both directions and drop their hold checks.
+# The tester's two clocks are in phase, so scan_en is timed against both as a synchronous input.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to $ring_side
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to $main_side
+set_false_path -hold -from [get_clocks clk] -to $ring_side
+set_false_path -hold -from [get_clocks ring_clk] -to $main_side
