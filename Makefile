@@ -63,7 +63,7 @@ $(eval $(call stamp,stitch,$(layout_common) flow/stitch.tcl $(FUNC_SDC) $(BUILD_
   SCAN_ENABLE_TRUNK_FANOUT))
 layout_corners = flow/corners.tcl flow/procs.tcl
 $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
-  CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
+  CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_NDR SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
   SRAM_CLOCK_TAP_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
 $(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN))
 $(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS))

@@ -86,14 +86,15 @@ export SCAN_ENABLE_TRUNK_FANOUT = 8
 
 # Clock trees
 # Clock wires are estimated on M5, which has 19 ohm/um, against the platform's 51 for every clock wire.
-# SLVT buffers and clusters of 64 took the slow-corner insertion delay from about 530 to 400 ps.
+# Leaf clusters of at most 32 registers and double spacing on the upper half of the levels took the mean insertion
+# delay at SS from 369 to 345 ps and the hold buffers from 14,570 to 11,146 (trials V1 to V3 of run r3). The leaf
+# slew is held at 60 ps, the limit at the registers.
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
-export CTS_CLUSTER_SIZE = 64
-# Unasked, the tree builder aims at 33 ps at the leaves, which held a leaf to about 16 registers. At 60 ps a leaf
-# drives about 20, and the tree loses two levels and about 30 ps of insertion delay.
+export CTS_CLUSTER_SIZE = 32
+export CTS_NDR = half
 export CTS_MAX_SLEW = 60
 # Each SRAM clock pin hangs on the tree through a small buffer at the tap and a large one at the pin. The tap may lie up
 # to the reach (um) from the pin, and the two buffers with their wire take about the delay given (ps, slow corner).
