@@ -525,6 +525,10 @@ The write data, bank mux and read ports of a group stay local, and only 128 bits
 The farthest macro is then at the west end of the row, about 240 um from ``egress_tdata[127]``, and no chunk crosses the die from south to north.
 The table row is against the north edge because its traffic is one probe per 64 cycles.
 
+On the fixed outline the table row starts about 100 um from the west edge, because its eight pairs keep the estimated pitch and stand against the east end.
+The region west of it, about 100 x 80 um, is the spare area of the frozen outline and holds only tap and filler cells and a few buffers.
+The ring node is placed just south of it, at the west end of the middle band, near the ring pins on the west edge.
+
 Pins
 ----
 
@@ -645,9 +649,39 @@ Clocks
 ======
 
 ``clk`` enters at the south end of the west edge.
-The port registers along the south band get a separate branch with at most one gating level, balanced within 30 ps among themselves.
-The core tree runs as a trunk to the die centre, then as a balanced tree with clock gates at the unit and register-group level.
-Its insertion delay at SS is budgeted at 250 ps and is reported.
+The tree builder builds one balanced tree from the pin, with the clock gates of the units and register groups as its branches.
+The port registers along the south band get a separate branch with at most one gating level, balanced within 30 ps among themselves, and the gates of that branch are moved to taps of the tree that put the port registers near the mean arrival.
+
+The insertion delay at SS is budgeted at 380 ps at the latest register.
+The 27,704 registers on ``clk`` need over 1,000 leaf buffers at the 60 ps limit on clock slew at a register, with leaf clusters of at most 32 registers.
+The latest paths then pass ten cells: the buffer at the pin, five levels of the tree, the clock gate and three levels of the gated branch.
+Each stage takes 22 to 45 ps with its wire at SS, 33 ps on average, which gives about 330 ps, and the skew of the tree adds up to 40 ps at the latest registers.
+The plan's first budget of 250 ps counted only the wire from the pin to the farthest register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Insertion delay of ``clk`` at SS (ps)
+     - Minimum
+     - Mean
+     - Maximum
+   * - Tree from the pin, leaf clusters of 64 (run r2)
+     - 297
+     - 322
+     - 340
+   * - Trunk to the centre, same tree below (trial T of run r3, on the netlist of r2)
+     - 364
+     - 385
+     - 410
+   * - Tree from the pin, leaf clusters of 32 (run r3)
+     - 311
+     - 345
+     - 367
+
+A trunk from the pin to the centre of the registers, on M6 and M7 at double width and spacing through three ``BUFx24`` buffers, was laid out with the same balanced tree below it.
+The tree builder still needed as many levels below the trunk, so the trunk only added its own delay, and it is not used.
+The run records give the figures at FF and the hold buffers of each tree.
 
 The SRAMs need 50 ps of hold at all corners.
 Their clock pins are tapped about 60 ps ahead of their interface registers, so the tree meets that hold instead of thousands of delay buffers.
@@ -658,6 +692,7 @@ The two clocks are asynchronous, and only the request, acknowledge and held data
 
 Clock gating is used throughout.
 Each gate is a ``kudu_clock_gate`` whose ``test_enable`` is ``scan_en``.
+In run r3, 26,293 of the 28,075 registers (93.7%) are clocked through a gate, from 79.6% in the ordering unit to 99.1% in each lane (``make clock-report``).
 
 Power grid
 ==========
