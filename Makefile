@@ -110,12 +110,20 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/13_final.odb
 	@echo "GDS: $@"
 
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+# The constraints of each mode and corner are written in the timer that the sign-off uses, so that their port
+# budgets count from the same clock arrival as there.
 views: $(BUILD_DIR)/final.gds
 	@for corner in slow fast; do \
 	  log=$(logs)/views_$$corner.log; \
 	  CORNER=$$corner $(layout_run) -log $$log flow/views.tcl > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	  for mode in func shift; do \
+	    log=$(logs)/view_sdc_$${mode}_$$corner.log; \
+	    MODE=$$mode CORNER=$$corner openroad -threads $(THREADS) -no_init -no_splash -exit -log $$log flow/view_sdc.tcl \
+	      > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	    grep "ps$$" $$log; \
+	  done; \
 	done
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(FUNC_SDC) $(SHIFT_SDC) $(BUILD_DIR)/views/
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/
 	python3 scripts/pin_table.py --lef $(BUILD_DIR)/views/kudu_dde.lef --out $(BUILD_DIR)/views/south_pins.csv
 	@ls $(BUILD_DIR)/views
 

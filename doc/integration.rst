@@ -28,8 +28,8 @@ Views
      - Netlist of the routed design
    * - ``final.spef``
      - Extracted parasitics of the routed design
-   * - ``kudu_dde.func.sdc``, ``kudu_dde.shift.sdc``
-     - Constraints of the functional and the scan shift mode
+   * - ``kudu_dde.func.slow.sdc``, ``kudu_dde.func.fast.sdc``, ``kudu_dde.shift.slow.sdc``, ``kudu_dde.shift.fast.sdc``
+     - Constraints of the functional and the scan shift mode at SS and FF, with the clock arrival that the port budgets count from given as numbers
 
 Outline and pins
 ================
