@@ -1831,6 +1831,78 @@ module kudu_dde_tb;
     descriptor_ready_pct = 100;
   endtask
 
+  // S4: a lane held off its bank for 256 cycles goes ahead of egress and ingress. Chunk X closes in the bank
+  // that ingress keeps writing (rewrites of sector 0 of chunk Y, and seven-sector chunks P that time out and
+  // are drained by egress from the same bank), so its lane gets the bank only through the promotion, once
+  // for each of its 64 words.
+  task automatic case_lane_promotion();
+    localparam int REWRITES = 24;
+    localparam int WORD_WAIT = 256;
+    ChunkContent    chunk;
+    ChunkContent    kept;
+    ChunkContent    filler;
+    DescriptorEvent found;
+    bit [44:0]      lba_x;
+    bit [44:0]      lba_y;
+    longint         x_closed;
+    longint         hashed;
+    longint         bound;
+    longint         beats_before;
+    int             partials_before;
+    int             fillers;
+
+    note("CASE S4: a lane held off its bank by ingress and egress takes it after 256 cycles");
+    wait_idle(20000, "S4 start");
+    configure(96, 20000);
+    ingress_gap_pct = 0;
+    egress_ready_pct = 100;
+    lba_x = lba_of(30, 0);
+    lba_y = lba_of(30, 1);
+    chunk = fresh_content();
+    kept = fresh_content();
+
+    // open X and Y in one bank, then close X
+    queue_sector(lba_x, 0, 8'd30, chunk.key[0]);
+    queue_sector(lba_y, 0, 8'd31, kept.key[0]);
+    for (int s = 1; s < 8; s++) queue_sector(lba_x, s, 8'd30, chunk.key[s], (s == 7) ? chunk.patch : 64'h0);
+    wait_ingress_drained(2000, "S4 open");
+    x_closed = last_ingress_accept;
+    beats_before = ingress_beats_accepted;
+    partials_before = partial_commits;
+
+    // keep ingress and egress on the bank until X is committed
+    bound = 64 * (WORD_WAIT + 16) + 2000;
+    found = null;
+    fillers = 0;
+    while (found == null && cycle - x_closed < bound) begin
+      filler = fresh_content();
+      for (int s = 0; s < 7; s++) queue_sector(lba_of(30, 2 + fillers), s, 8'd32, filler.key[s]);
+      fillers++;
+      for (int n = 0; n < REWRITES; n++) begin
+        kept.key[0] = fresh_key();
+        queue_sector(lba_y, 0, 8'd31, kept.key[0]);
+      end
+      while (ingress_queue.size() > 4 && found == null) begin
+        @(posedge clk);
+        foreach (descriptor_log[i]) if (descriptor_log[i].lba == lba_x) found = descriptor_log[i];
+      end
+    end
+    hashed = (found != null) ? found.cycle - x_closed : cycle - x_closed;
+    note($sformatf("S4: X committed %0d cycles after its last sector, %0d beats taken and %0d partial chunks meanwhile",
+                   hashed, ingress_beats_accepted - beats_before, partial_commits - partials_before));
+
+    // The lane waits 256 cycles for each of its 64 words, so X cannot be hashed sooner than that.
+    if (found == null) fail($sformatf("S4: X not committed within %0d cycles while ingress and egress held its bank", bound));
+    else if (hashed < 64 * WORD_WAIT) fail($sformatf("S4: X committed after %0d cycles, so its lane was never held off the bank", hashed));
+    if (partial_commits - partials_before < 8) fail("S4: fewer than 8 partial chunks drained from the bank meanwhile");
+    if (ingress_beats_accepted - beats_before < 64'(bound / 4)) fail("S4: ingress starved while the lane was promoted");
+
+    // complete Y and let everything drain
+    for (int s = 1; s < 8; s++) queue_sector(lba_y, s, 8'd31, kept.key[s], (s == 7) ? kept.patch : 64'h0);
+    wait_idle(40000, "S4 drain");
+    configure(4096, 20000);
+  endtask
+
   // R5: egress_tready falls for two cycles at every word position
   task automatic case_r5();
     note("CASE R5: egress_tready low for two cycles at each word position");
@@ -2514,6 +2586,7 @@ module kudu_dde_tb;
         case_rewrites();
         case_lba_chain();
         case_r5();
+        case_lane_promotion();
       end
       "partial": begin
         case_flush_oldest();
