@@ -1903,6 +1903,31 @@ module kudu_dde_tb;
     configure(4096, 20000);
   endtask
 
+  // Commit counters carry from their low half into the high half, which no short run reaches. One-sector
+  // chunks closed by a short time-out count PARTIAL_COUNT up to 65,535 and then across the carry.
+  task automatic case_counter_carry();
+    localparam int CARRY = 65536;
+    int queued;
+    int target;
+
+    note($sformatf("CASE counters: PARTIAL_COUNT up to %0d and across it", CARRY));
+    configure(4, 20000);
+    queued = 0;
+    for (int step = 0; step < 3; step++) begin
+      target = CARRY - 1 + step;
+      while (queued < target) begin
+        queue_sector(lba_of(31, queued), 0, 8'(queued), fresh_key());
+        queued++;
+        while (ingress_queue.size() > 16) @(posedge clk);
+        if (queued % 8192 == 0) note($sformatf("counters: %0d chunks written, %0d partial commits", queued, partial_commits));
+      end
+      wait_idle(20000, "counters");
+      if (partial_commits != target) fail($sformatf("counters: %0d partial commits, expected %0d", partial_commits, target));
+      check_counters($sformatf("counters at %0d", target));
+    end
+    configure(4096, 20000);
+  endtask
+
   // R5: egress_tready falls for two cycles at every word position
   task automatic case_r5();
     note("CASE R5: egress_tready low for two cycles at each word position");
@@ -2610,6 +2635,9 @@ module kudu_dde_tb;
       end
       "sweep": begin
         case_reset_sweep();
+      end
+      "counters": begin
+        case_counter_carry();
       end
       "random": begin
         configure(rng_case.range(100, 400), 20000);
