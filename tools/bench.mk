@@ -9,7 +9,7 @@ BENCH_RTL ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/
 BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.v)) tb/kudu_tb_pkg.sv tb/kudu_dde_tb.sv
 BENCH_VERILATOR = $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-poppy bench-model
+.PHONY: bench bench-long bench-poppy bench-model
 
 # Run each line of the run list through a command, keep a log per run, and count the runs that end
 # with BENCH PASS. $(1) is the log folder, $(2) the command that takes the plusargs, $(3) options
@@ -49,6 +49,12 @@ $(BENCH_VERILATOR): $(BENCH_SOURCES)
 
 bench: $(BENCH_VERILATOR)
 	$(call bench_loop,$(BENCH_BUILD)/verilator/runs,$(BENCH_VERILATOR),)
+
+# Runs too long for the sign-off's time budget, from their own list
+BENCH_LONG_RUNS ?= tb/runs_long.txt
+
+bench-long: $(BENCH_VERILATOR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BENCH_RUNS=$(BENCH_LONG_RUNS) bench
 
 # Poppy, four-state, compiling once into its cache
 $(BENCH_BUILD)/poppy/files.f: $(BENCH_SOURCES)
