@@ -7,7 +7,7 @@ const
   PROBE_BUDGET: 4;
   ORDER_BUDGET: 1;
   REF_COUNT: 5;
-  MAX_WAIT: 11;
+  MAX_WAIT: 12;
 
   -- design rules
   BUCKET_LOCK: true;
@@ -21,7 +21,6 @@ type
   Age: 0..MAX_AGE;
   RefValue: 0..REF_COUNT;
   Wait: 0..MAX_WAIT;
-  StageIndex: 2..6;
   Input: 0..3;
 
   Entry: record
@@ -31,22 +30,26 @@ type
   end;
   Bucket: array [Way] of Entry;
 
-  Request: record
-    valid: boolean;
+  -- registers of one bank, named as in the RTL
+  BankState: record
+    busy: boolean;
+    request_valid: boolean;
+    reading: boolean;
+    capture: boolean;
+    compare: boolean;
+    result: boolean;
+    taken: boolean;
+    write: boolean;
     lane: Lane;
     tag: Tag;
-  end;
-
-  Stage: record
-    valid: boolean;
-    lane: Lane;
-    tag: Tag;
-    bucket: Bucket;
     hit: boolean;
-    ref: RefValue;
+    hit_ref: RefValue;
+    victim: Way;
+    read_data: Bucket;
+    bucket: Bucket;
   end;
 
-  LaneState: enum { Idle, Asking, Waiting };
+  LaneState: enum { Idle, Probing, Waiting };
   LaneRecord: record
     state: LaneState;
     bank: Bank;
@@ -56,32 +59,21 @@ type
 
 var
   lanes: array [Lane] of LaneRecord;
-  requests: array [Bank] of Request;
-  stages: array [Bank] of array [StageIndex] of Stage;
-  request_turn: array [Bank] of Lane;
-  busy: array [Bank] of boolean;
-  result_turn: Bank;
+  banks: array [Bank] of BankState;
 
-  -- bank 0 bucket, and the live entries that the probes give one at a time
-  bucket: Bucket;
+  -- result register at the crossbar output
+  result_valid: boolean;
+  result_lane: Lane;
+  result_bank: Bank;
+
+  -- bank 0 macro, and the live entries that the probes give one at a time
+  memory: Bucket;
   reference: Bucket;
 
-  next_ref: 0..REF_COUNT;
+  ref_count: 0..REF_COUNT;
   issued: array [RefValue] of boolean;
   probes_left: 0..PROBE_BUDGET;
   orders_left: 0..ORDER_BUDGET;
-
-procedure clear_stage(b: Bank; s: StageIndex);
-begin
-  undefine stages[b][s];
-  stages[b][s].valid := false;
-end;
-
-procedure clear_request(b: Bank);
-begin
-  undefine requests[b];
-  requests[b].valid := false;
-end;
 
 function holds_tag(table: Bucket; tag: Tag): boolean;
 begin
@@ -132,21 +124,31 @@ begin
   return chosen;
 end;
 
-function insert(table: Bucket; tag: Tag; ref: RefValue): Bucket;
+-- age the other valid ways and place the tag; the reference follows later
+function age_and_place(table: Bucket; target: Way; tag: Tag): Bucket;
 var
   result: Bucket;
-  target: Way;
 begin
   result := table;
-  target := victim(table);
   for w: Way do
     if w != target & result[w].age != 0 & result[w].age < MAX_AGE then
       result[w].age := result[w].age + 1;
     endif;
   endfor;
   result[target].tag := tag;
-  result[target].ref := ref;
+  undefine result[target].ref;
   result[target].age := 1;
+  return result;
+end;
+
+function insert(table: Bucket; tag: Tag; ref: RefValue): Bucket;
+var
+  result: Bucket;
+  target: Way;
+begin
+  target := victim(table);
+  result := age_and_place(table, target, tag);
+  result[target].ref := ref;
   return result;
 end;
 
@@ -158,37 +160,47 @@ begin
   issued[value] := true;
 end;
 
+procedure clear_bank(b: Bank);
+begin
+  undefine banks[b];
+  banks[b].busy := false;
+  banks[b].request_valid := false;
+  banks[b].reading := false;
+  banks[b].capture := false;
+  banks[b].compare := false;
+  banks[b].result := false;
+  banks[b].taken := false;
+  banks[b].write := false;
+end;
+
 -- start from any bucket of older entries, each way empty or of any age
 ruleset a0: Age; a1: Age; a2: Age; a3: Age do
   startstate "older entries"
   begin
-    undefine bucket;
+    undefine memory;
     for w: Way do
-      if w = 0 then bucket[w].age := a0; endif;
-      if w = 1 then bucket[w].age := a1; endif;
-      if w = 2 then bucket[w].age := a2; endif;
-      if w = 3 then bucket[w].age := a3; endif;
-      if bucket[w].age != 0 then
-        bucket[w].tag := 2 + w;
-        bucket[w].ref := REF_COUNT;
+      if w = 0 then memory[w].age := a0; endif;
+      if w = 1 then memory[w].age := a1; endif;
+      if w = 2 then memory[w].age := a2; endif;
+      if w = 3 then memory[w].age := a3; endif;
+      if memory[w].age != 0 then
+        memory[w].tag := 2 + w;
+        memory[w].ref := REF_COUNT;
       endif;
     endfor;
-    reference := bucket;
+    reference := memory;
 
     for l: Lane do
       undefine lanes[l];
       lanes[l].state := Idle;
     endfor;
     for b: Bank do
-      clear_request(b);
-      for s: StageIndex do
-        clear_stage(b, s);
-      endfor;
-      request_turn[b] := 0;
-      busy[b] := false;
+      clear_bank(b);
     endfor;
-    result_turn := 0;
-    next_ref := 0;
+    undefine result_lane;
+    undefine result_bank;
+    result_valid := false;
+    ref_count := 0;
     for r: RefValue do
       issued[r] := false;
     endfor;
@@ -200,42 +212,41 @@ endruleset;
 -- One firing is one clock edge. The inputs are a new probe per lane
 -- (0 none, 1 tag 0 to bank 0, 2 tag 1 to bank 0, 3 bank 1), a reference
 -- request from the ordering unit, and the compare outcome of bank 1.
+-- The ordering unit takes every result in the cycle it is offered.
 ruleset input0: Input; input1: Input; order_request: boolean; bank1_hit: boolean do
   rule "clock"
     (input0 != 0 -> lanes[0].state = Idle & probes_left > 0)
     & (input1 != 0 -> lanes[1].state = Idle & probes_left > (input0 != 0 ? 1 : 0))
     & (order_request -> orders_left > 0)
-    & (bank1_hit -> stages[1][4].valid)
+    & (bank1_hit -> banks[1].compare)
   ==>
   var
-    granted: boolean;
-    stalled: array [Bank] of boolean;
-    accepting: array [Bank] of boolean;
-    taken: boolean;
-    picked: Lane;
-    snapshot: Bucket;
+    now: array [Bank] of BankState;
+    grant: array [Bank] of boolean;
+    granted_lane: array [Bank] of Lane;
+    take: array [Bank] of boolean;
+    taken_bank: Bank;
+    any_take: boolean;
+    miss_ref: RefValue;
+    hit: boolean;
     way: Way;
     input: Input;
-    allocations: 0..3;
+    allocations: 0..2;
   begin
-    -- grant the result port
-    granted := false;
-    for turn: 0..1 do
-      for b: Bank do
-        if !granted & stages[b][6].valid & ((turn = 0) = (b = result_turn)) then
-          granted := true;
-          if lanes[stages[b][6].lane].state != Waiting
-             | lanes[stages[b][6].lane].bank != b then
-            error "result for a lane that is not waiting on this bank";
-          endif;
-          undefine lanes[stages[b][6].lane];
-          lanes[stages[b][6].lane].state := Idle;
-          result_turn := (b = 0) ? 1 : 0;
-          busy[b] := false;
-          clear_stage(b, 6);
-        endif;
-      endfor;
-    endfor;
+    now := banks;
+
+    -- the ordering unit takes the registered result
+    if result_valid then
+      if lanes[result_lane].state != Waiting | lanes[result_lane].bank != result_bank then
+        error "result for a lane that is not waiting on this bank";
+      endif;
+      cover "a result after the whole bound" lanes[result_lane].wait = MAX_WAIT;
+      undefine lanes[result_lane];
+      lanes[result_lane].state := Idle;
+      result_valid := false;
+      undefine result_lane;
+      undefine result_bank;
+    endif;
 
     -- count waiting cycles of the lanes not answered
     for l: Lane do
@@ -247,138 +258,147 @@ ruleset input0: Input; input1: Input; order_request: boolean; bank1_hit: boolean
       endif;
     endfor;
 
-    -- stall a bank whose result register still holds
+    -- grant the lowest probing lane of a bank that is free
     for b: Bank do
-      stalled[b] := stages[b][6].valid;
-    endfor;
-
-    -- write back from stage 5, after the read of stage 2 samples the macro
-    snapshot := bucket;
-    for b: Bank do
-      if !stalled[b] & stages[b][5].valid then
-        if b = 0 then
-          if stages[b][5].hit then
-            if !holds_tag(reference, stages[b][5].tag) then
-              error "hit that no serial order of the probes gives";
-            endif;
-            if reference[find_way(reference, stages[b][5].tag)].ref != stages[b][5].ref then
-              error "hit that no serial order of the probes gives";
-            endif;
+      grant[b] := false;
+      undefine granted_lane[b];
+      for l: Lane do
+        if isundefined(granted_lane[b]) & lanes[l].state = Probing & lanes[l].bank = b then
+          granted_lane[b] := l;
+          if BUCKET_LOCK then
+            grant[b] := !now[b].busy;
           else
-            reference := insert(reference, stages[b][5].tag, stages[b][5].ref);
-            bucket := stages[b][5].bucket;
+            grant[b] := !now[b].request_valid;
           endif;
         endif;
-        stages[b][6] := stages[b][5];
-        undefine stages[b][6].bucket;
-        clear_stage(b, 5);
+      endfor;
+    endfor;
+
+    -- take the result of the lowest bank that holds one
+    any_take := false;
+    for b: Bank do
+      take[b] := now[b].result & now[b].busy & !any_take;
+      if take[b] then
+        any_take := true;
+        taken_bank := b;
       endif;
     endfor;
 
-    -- compare in stage 4 and allocate references, in bank then port order
+    -- allocate references, the ordering unit before a miss
     allocations := 0;
-    for b: Bank do
-      if !stalled[b] & stages[b][4].valid then
-        stages[b][5] := stages[b][4];
-        if b = 0 then
-          stages[b][5].hit := holds_tag(stages[b][4].bucket, stages[b][4].tag);
-        else
-          stages[b][5].hit := bank1_hit;
-        endif;
-        if stages[b][5].hit then
-          if b = 0 then
-            way := find_way(stages[b][4].bucket, stages[b][4].tag);
-            stages[b][5].ref := stages[b][4].bucket[way].ref;
-          endif;
-          undefine stages[b][5].bucket;
-        else
-          stages[b][5].ref := next_ref + (RANKED_ALLOCATION ? allocations : 0);
-          hand_out(stages[b][5].ref);
-          allocations := allocations + 1;
-          if b = 0 then
-            stages[b][5].bucket := insert(stages[b][4].bucket, stages[b][4].tag, stages[b][5].ref);
-            cover "miss evicts a live entry"
-              forall w: Way do stages[b][4].bucket[w].age != 0 endforall;
-            cover "miss leaves a saturated age"
-              exists w: Way do
-                stages[b][4].bucket[w].age = MAX_AGE & stages[b][5].bucket[w].age = MAX_AGE
-              endexists;
-          endif;
-        endif;
-        clear_stage(b, 4);
-      endif;
-    endfor;
     if order_request then
-      hand_out(next_ref + (RANKED_ALLOCATION ? allocations : 0));
+      hand_out(ref_count);
       allocations := allocations + 1;
       orders_left := orders_left - 1;
     endif;
-    cover "three references in one cycle" allocations = 3;
-    next_ref := next_ref + (RANKED_ALLOCATION ? allocations : (allocations > 0 ? 1 : 0));
+    if any_take & !now[taken_bank].hit then
+      miss_ref := ref_count + (RANKED_ALLOCATION ? allocations : 0);
+      hand_out(miss_ref);
+      allocations := allocations + 1;
+    endif;
+    cover "two references in one cycle" allocations = 2;
+    ref_count := ref_count + allocations;
 
-    -- move the read through stages 2 to 4
-    for b: Bank do
-      if !stalled[b] then
-        if stages[b][3].valid then
-          stages[b][4] := stages[b][3];
-          clear_stage(b, 3);
-        endif;
-        if stages[b][2].valid then
-          stages[b][3] := stages[b][2];
-          if b = 0 then
-            stages[b][3].bucket := snapshot;
-          endif;
-          clear_stage(b, 2);
-        endif;
+    -- result register
+    if any_take then
+      result_valid := true;
+      result_lane := now[taken_bank].lane;
+      result_bank := taken_bank;
+      if !now[taken_bank].hit then
+        banks[taken_bank].hit_ref := miss_ref;
       endif;
-    endfor;
+    endif;
 
-    -- The bank stays busy from taking a probe until its result has left,
-    -- and takes the next one in that same cycle.
     for b: Bank do
-      cover "probe of the same tag waits for the bank"
-        b = 0 & requests[b].valid & busy[b]
-        & exists s: StageIndex do
-            s < 6 & stages[b][s].valid & stages[b][s].tag = requests[b].tag
-          endexists;
-      if BUCKET_LOCK then
-        accepting[b] := requests[b].valid & !busy[b];
-      else
-        accepting[b] := requests[b].valid & !stalled[b];
+      -- The macro takes a read over a write-back in the same cycle, and the
+      -- write-back is then lost. The bucket lock keeps them apart.
+      -- macro port
+      if b = 0 & now[b].write then
+        memory := now[b].bucket;
       endif;
-      if accepting[b] then
-        busy[b] := true;
-        stages[b][2].valid := true;
-        stages[b][2].lane := requests[b].lane;
+      if b = 0 & now[b].reading then
+        banks[b].read_data := memory;
+      endif;
+      banks[b].write := !now[b].request_valid & now[b].taken & !now[b].hit;
+
+      -- pipeline flags
+      banks[b].request_valid := grant[b];
+      banks[b].reading := now[b].request_valid;
+      banks[b].capture := now[b].reading;
+      banks[b].compare := now[b].capture;
+      if now[b].compare then
+        banks[b].result := true;
+      elsif now[b].taken then
+        banks[b].result := false;
+      endif;
+      banks[b].taken := take[b];
+      banks[b].busy := (now[b].busy | grant[b]) & !take[b];
+
+      -- compare, then the bucket register
+      if now[b].compare then
         if b = 0 then
-          stages[b][2].tag := requests[b].tag;
+          hit := holds_tag(now[b].bucket, now[b].tag);
+        else
+          hit := bank1_hit;
         endif;
-        clear_request(b);
-      endif;
-    endfor;
-
-    -- crossbar takes one lane per bank, round robin
-    for b: Bank do
-      if !requests[b].valid then
-        taken := false;
-        for turn: 0..1 do
-          for l: Lane do
-            if !taken & lanes[l].state = Asking & lanes[l].bank = b
-               & ((turn = 0) = (l = request_turn[b])) then
-              taken := true;
-              picked := l;
-            endif;
-          endfor;
-        endfor;
-        if taken then
-          requests[b].valid := true;
-          requests[b].lane := picked;
-          if b = 0 then
-            requests[b].tag := lanes[picked].tag;
+        banks[b].hit := hit;
+        undefine banks[b].hit_ref;
+        if hit & b = 0 then
+          way := find_way(now[b].bucket, now[b].tag);
+          banks[b].hit_ref := now[b].bucket[way].ref;
+          if !holds_tag(reference, now[b].tag) then
+            error "hit that no serial order of the probes gives";
           endif;
-          lanes[picked].state := Waiting;
-          request_turn[b] := (picked = 0) ? 1 : 0;
+          if reference[find_way(reference, now[b].tag)].ref != banks[b].hit_ref then
+            error "hit that no serial order of the probes gives";
+          endif;
         endif;
+        if !hit & b = 0 then
+          banks[b].victim := victim(now[b].bucket);
+          banks[b].bucket := age_and_place(now[b].bucket, banks[b].victim, now[b].tag);
+          cover "miss evicts a live entry"
+            forall w: Way do now[b].bucket[w].age != 0 endforall;
+          cover "miss leaves a saturated age"
+            exists w: Way do
+              now[b].bucket[w].age = MAX_AGE & banks[b].bucket[w].age = MAX_AGE
+            endexists;
+        endif;
+      elsif b = 0 & now[b].capture then
+        banks[b].bucket := now[b].read_data;
+        undefine banks[b].read_data;
+      elsif b = 0 & now[b].taken & !now[b].hit then
+        banks[b].bucket[now[b].victim].ref := now[b].hit_ref;
+        reference := insert(reference, now[b].tag, now[b].hit_ref);
+      endif;
+
+      -- drop the fields of a probe that has left, before a new grant fills them
+      if now[b].taken then
+        undefine banks[b].lane;
+        undefine banks[b].tag;
+        undefine banks[b].hit;
+        undefine banks[b].hit_ref;
+        undefine banks[b].victim;
+        if now[b].hit then
+          undefine banks[b].bucket;
+        endif;
+      endif;
+      if now[b].write then
+        undefine banks[b].bucket;
+      endif;
+
+      -- probe fields at the bank
+      cover "probe of the same tag waits for the bank"
+        b = 0 & now[b].busy
+        & exists l: Lane do
+            lanes[l].state = Probing & lanes[l].bank = 0 & lanes[l].tag = now[b].tag
+          endexists;
+      if grant[b] then
+        banks[b].lane := granted_lane[b];
+        if b = 0 then
+          banks[b].tag := lanes[granted_lane[b]].tag;
+        endif;
+        lanes[granted_lane[b]].state := Waiting;
+        undefine lanes[granted_lane[b]].tag;
       endif;
     endfor;
 
@@ -386,7 +406,7 @@ ruleset input0: Input; input1: Input; order_request: boolean; bank1_hit: boolean
     for l: Lane do
       input := (l = 0) ? input0 : input1;
       if input != 0 then
-        lanes[l].state := Asking;
+        lanes[l].state := Probing;
         lanes[l].wait := 0;
         lanes[l].bank := (input = 3) ? 1 : 0;
         if input != 3 then
@@ -408,10 +428,11 @@ begin
 end;
 
 invariant "no tag twice among the live entries"
-  unique_tags(reference) & unique_tags(bucket);
+  unique_tags(reference) & unique_tags(memory);
 
+-- The macro may lag the serial order only while a write-back is pending.
 invariant "no insert lost"
-  same_bucket(bucket, reference);
+  banks[0].write | (banks[0].taken & !banks[0].hit) | same_bucket(memory, reference);
 
 liveness "lane 0 completes its probe"
   lanes[0].state = Idle;

@@ -20,10 +20,10 @@ kudu_messages|s/EPOCH_RULE: true/EPOCH_RULE: false/|verify response taken by ano
 kudu_messages|s/VERIFY_HOLD: true/VERIFY_HOLD: false/|descriptor names a reclaimed chunk
 kudu_messages|s/UNIQUE_HOLD: true/UNIQUE_HOLD: false/|descriptor names a reclaimed chunk
 kudu_messages|s/EARLY_BINDING: true/EARLY_BINDING: false/|verify names an unknown reference
-kudu_probe|s/BUCKET_LOCK: true/BUCKET_LOCK: false/|no tag twice among the live entries
+kudu_probe|s/BUCKET_LOCK: true/BUCKET_LOCK: false/|no insert lost
 kudu_probe|s/BUCKET_LOCK: true/BUCKET_LOCK: false/;s/input - 1;/l;/|no insert lost
 kudu_probe|s/RANKED_ALLOCATION: true/RANKED_ALLOCATION: false/|one reference handed out twice
-kudu_probe|/result_turn := /{n;s/busy\[b\] := false;/busy[b] := stages[b][6].hit;/}|probe waits longer than the bound
+kudu_probe|s/!take\[b\];/!(take[b] \& !now[b].hit);/|result for a lane that is not waiting on this bank
 endef
 export MURPHI_FAULTS
 
