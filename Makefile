@@ -202,6 +202,7 @@ signoff:
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack hold-buffers
+	$(MAKE) -f tools/bench.mk bench-long
 	signoff run signoff/kudu_dde.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure
