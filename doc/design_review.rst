@@ -103,7 +103,7 @@ The last column names the bench run, model or sign-off step that covers each cas
      - high
      - Each bank serves egress, then ingress, then the lanes, and a lane request that has waited 256 cycles goes first.
      - Accepted
-     - ``single``, ``workload``
+     - ``single``, ``workload``, ``order`` (lane promotion)
    * - S5
      - After ``rst_n`` or a verify time-out, a late response carries a tag that a new chunk can have, and a late match commits a reference that was never compared.
      - high

@@ -795,6 +795,8 @@ A Python reference model and two Murphi models come before the RTL of the units 
 The message model covers chunk close, probe, insert, egress, verify response, commit and the reclaiming of stored chunks by the back end.
 The probe model covers the probe pipeline with its bucket lock, cycle by cycle.
 Both check per-LBA order, descriptor contents and deadlock, at the smallest size at which requests collide.
+The probe model follows the table RTL cycle by cycle with two lanes, two banks and one bucket, and it explores 2,592,000 states in 138 s (``make -f model/murphi/model.mk model``).
+It leaves out the other two lanes, the table clear after reset, ages above 2, and a lane that probes again before its result has returned.
 
 The self-checking testbench is written from this specification and the interface document, not from the RTL.
 
@@ -813,7 +815,7 @@ The self-checking testbench is written from this specification and the interface
    * - ``dedup``
      - Every way of every table bank is filled, probed, refilled by eviction and probed again, with verify responses up to 1,500 cycles late, and a third of the responses after the refill report a mismatch. Duplicates, verify match and mismatch, fingerprints equal in bits 42:0, eviction by age, and random duplicates under back-pressure.
    * - ``order``
-     - Writes of one LBA that meet in flight (C0, C1, C2), rewrites while combining and after close, and a packet that completes its chunk part-way. One LBA is written 128 times in a row, and each repeated chunk gets its verify response only after the next chunk has left. Two-cycle drops of ``egress_tready`` at every word position.
+     - Writes of one LBA that meet in flight (C0, C1, C2), rewrites while combining and after close, and a packet that completes its chunk part-way. One LBA is written 128 times in a row, and each repeated chunk gets its verify response only after the next chunk has left. Two-cycle drops of ``egress_tready`` at every word position. A lane is held off its buffer bank by ingress rewrites and by partial chunks that egress drains from the same bank, so it gets the bank only through the 256-cycle promotion, and no egress word may be lost (seed 5: the chunk committed 16,561 cycles after its last sector while ingress took 13,400 beats and egress drained 55 partial chunks).
    * - ``partial``
      - The oldest of 16 open chunks is flushed and no other. Combining time-out, dropped packets and late ``ingress_tlast``, a partial close in the same cycle as a table miss, the flush rule with some slots closed and with all 16 open, and 20 open streams. Packets cut by an early ``ingress_tlast`` give the following outcomes: a rewrite of sector 2 in a combining chunk still leaves a full chunk, a rewrite of a lone sector 4 leaves a partial chunk with mask ``10`` after the time-out, and a first write into a fresh chunk leaves no egress chunk and no descriptor while the engine goes on. The data of a sector whose rewrite was cut is not compared.
    * - ``timeout``
@@ -824,6 +826,8 @@ The self-checking testbench is written from this specification and the interface
      - ``rst_n`` and ``ring_rst_n`` swept across configuration writes, so that a reset meets every cycle of a handshake between the clocks.
    * - ``random``
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
+   * - ``counters`` (long)
+     - ``PARTIAL_COUNT`` and the other counters read at 65,535, 65,536 and 65,537 partial commits, across the carry between the 16-bit halves of a counter (1.05 million cycles, 19.7 s in Verilator). It is listed in ``tb/runs_long.txt`` outside the sign-off's run list, and ``make signoff`` runs it.
 
 Besides the sign-off, the project's own checks run under ``make signoff``.
 Each was seen to fail on a bad input of its own target.
