@@ -124,6 +124,9 @@ views: $(BUILD_DIR)/final.gds
 	  done; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/
+	cp $(BUILD_DIR)/8_stitch.v $(BUILD_DIR)/views/kudu_dde_scan.v
+	python3 scripts/scan_chains.py --netlist $(BUILD_DIR)/final.v --liberty $(SLOW_LIB_FILES) --chains $(SCAN_CHAINS) \
+	  --table $(BUILD_DIR)/views/scan_chains.txt
 	python3 scripts/pin_table.py --lef $(BUILD_DIR)/views/kudu_dde.lef --out $(BUILD_DIR)/views/south_pins.csv
 	@ls $(BUILD_DIR)/views
 
