@@ -1416,26 +1416,33 @@ module kudu_dde_tb;
     wait_idle(2000, "R1");
   endtask
 
-  // Farthest buffer and table banks. Twelve open chunks of one sector hold the slots of the other
-  // banks, so the full chunk that follows is placed in the one bank still wholly free and is then
-  // the only chunk in the engine.
+  // Farthest buffer and table banks. Sixteen open chunks of one sector take every slot, bank by
+  // bank, and the four in the measured bank are then completed and drained. The full chunk that
+  // follows is placed in that bank, the only one wholly free, and is the only chunk in flight.
   task automatic case_latency();
     bit [31:0]   buffer_value;
     bit [31:0]   probe_value;
     bit          ok;
-    ChunkContent fillers [12];
+    ChunkContent fillers [16];
     ChunkContent content;
     bit [95:0]   fp;
     DescriptorEvent found;
 
     note($sformatf("CASE latency: farthest buffer bank %0d, farthest table bank %0d", buffer_bank, table_bank));
     configure(0, 20000);
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 16; i++) begin
       fillers[i] = fresh_content();
       queue_sector(lba_of(5, 100 + i), 0, 8'd1, fillers[i].key[0]);
     end
     wait_ingress_drained(2000, "latency fillers");
     idle_cycles(50);
+    for (int i = 4 * buffer_bank; i < 4 * buffer_bank + 4; i++) begin
+      for (int sector = 1; sector < 8; sector++) queue_sector(lba_of(5, 100 + i), sector, 8'd1, fillers[i].key[sector]);
+    end
+    for (int i = 4 * buffer_bank; i < 4 * buffer_bank + 4; i++) begin
+      wait_lba_descriptor(lba_of(5, 100 + i), 8000, "latency bank fillers", found);
+    end
+    idle_cycles(200);
 
     // one chunk whose fingerprint falls in the table bank
     content = fresh_content();
@@ -1457,8 +1464,9 @@ module kudu_dde_tb;
     if (buffer_value[7:0] == 0 || buffer_value[7:0] > 9) fail($sformatf("buffer read %0d cycles, limit 9", buffer_value[7:0]));
     if (probe_value[7:0] == 0 || probe_value[7:0] > 9) fail($sformatf("table probe %0d cycles, limit 9", probe_value[7:0]));
 
-    // complete the fillers
-    for (int i = 0; i < 12; i++) begin
+    // complete the other fillers
+    for (int i = 0; i < 16; i++) begin
+      if (i / 4 == buffer_bank) continue;
       for (int sector = 1; sector < 8; sector++) queue_sector(lba_of(5, 100 + i), sector, 8'd1, fillers[i].key[sector]);
     end
     wait_idle(20000, "latency fillers");
