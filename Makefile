@@ -204,7 +204,7 @@ signoff:
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
-	$(MAKE) clock-report bank-slack hold-buffers
+	$(MAKE) clock-report bank-slack hold-buffers farthest-banks farthest-banks-fail
 	$(MAKE) -f tools/bench.mk bench-long
 	signoff run signoff/kudu_dde.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 

@@ -425,8 +425,9 @@ The measured figure runs from the first read request of a chunk to its first bea
 The measured figure runs from the first cycle in which ``probe_valid`` is seen to ``result_valid``.
 The engine keeps the last value of each figure with its bank in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``, so you can read them on RTL and on the routed netlist alike.
 
-Each buffer bank spans all four slice groups, so each buffer read reaches slice group 0 at the west end of the buffer row, and the buffer figure does not depend on the bank.
-The farthest table bank is bank 7, at the north-east corner.
+Each buffer bank spans all four slice groups, so each buffer read reaches slice group 0 at the west end of the buffer row.
+The farthest bank of each kind is the one whose farthest macro lies farthest from the centre of the south port registers in the routed design, and ``make farthest-banks`` finds it and checks that the testbench's ``latency`` run measures it.
+In run r3 the centre lies at (238, 3) um, buffer bank 0 is farthest at 291 um (bank 3 is nearest at 210 um), and table bank 7 is farthest at 431 um, at the north-east corner.
 
 Floorplan
 =========
@@ -850,6 +851,8 @@ Each was seen to fail on a bad input of its own target.
      - Insertion delay of both clocks, the spread of the port registers around the mean arrival, and each SRAM's clock lead, in both modes at both corners, and the share of registers whose clock passes a clock gate, by top-level instance.
    * - ``bank-slack``
      - The worst setup slack into and out of each buffer bank, table bank and the commit queue, with the other end of each path, and of each of the 34 macros, written as a table that names the run and the commit.
+   * - ``farthest-banks``
+     - The buffer bank and the table bank farthest from the south port registers are the ones that the ``latency`` run of the testbench measures.
    * - ``hold-buffers``
      - The hold buffers of the final database, classed by the paths they serve: scan shift, input ports, SRAM inputs, crossings between the clocks, register to register inside ``clk``, and other.
 

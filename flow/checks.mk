@@ -7,7 +7,26 @@ ifeq ($(TIMING_STAGE),13_final)
 timing_spef = $(BUILD_DIR)/final.spef
 endif
 
-.PHONY: clock-report bank-slack check-floorplan-bad hold-buffers
+.PHONY: clock-report bank-slack check-floorplan-bad hold-buffers farthest-banks farthest-banks-fail
+
+# Farthest buffer and table banks from the south port registers, which the testbench's latency run must measure
+farthest-banks: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	BENCH_RUNS=tb/runs.txt $(layout_run) -log $(BUILD_DIR)/logs/farthest_banks.log flow/farthest_banks.tcl > /dev/null 2>&1 \
+	  || { grep -E "farthest|Error" $(BUILD_DIR)/logs/farthest_banks.log; exit 1; }
+	@grep "farthest" $(BUILD_DIR)/logs/farthest_banks.log
+
+# The same check against a run list that names the nearest banks, which it must reject
+farthest-banks-fail: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	@echo "+test=latency +buffer_bank=3 +table_bank=3 +seed=3" > $(BUILD_DIR)/logs/runs_nearest.txt
+	@if BENCH_RUNS=$(BUILD_DIR)/logs/runs_nearest.txt $(layout_run) -log $(BUILD_DIR)/logs/farthest_banks_fail.log \
+	  flow/farthest_banks.tcl > /dev/null 2>&1; then \
+	  echo "farthest-banks-fail: the check passed a run list with the nearest banks"; exit 1; \
+	fi
+	@grep -o "the latency run measures .*" $(BUILD_DIR)/logs/farthest_banks_fail.log | head -1
+	@echo "farthest-banks-fail: the check failed as it must"
+
 
 # Clock insertion, port register skew and SRAM clock lead, one session for each mode and corner
 clock-report: $(BUILD_DIR)/$(TIMING_STAGE).odb
