@@ -8,28 +8,49 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make views`` writes the views of the routed design into ``build/kudu_dde/views``.
+``make views`` writes the views of the routed design into ``build/kudu_dde/views``, and ``make signoff`` calls it.
+The views of release 1.0 come from run r3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 45 25
 
    * - File
      - Contents
+     - Written by
    * - ``final.gds``
-     - Layout, with the kit's cells as instances and the 34 macros as empty cells to be replaced by their own layout
+     - Layout, with the kit's cells merged. The macros have no layout in the kit, so each stays an empty cell named as its LEF macro (``fakeram_256x128``, 32 instances, and ``fakeregfile_64x64``, 2 instances), to be replaced by the macro's own layout.
+     - ``make gds`` (KLayout)
    * - ``kudu_dde.lef``
      - Abstract: outline, pins and obstructions of every layer in use
+     - ``make views`` (the router)
    * - ``south_pins.csv``
-     - South-edge pin order of the abstract, west to east, each run of a bus with its first and last pin, layers and x range
+     - South-edge pin order of the abstract, west to east, each run of a bus with its first and last pin, layers and x range, written from the abstract by ``scripts/pin_table.py``
+     - ``make views``
    * - ``kudu_dde_slow.lib``, ``kudu_dde_fast.lib``
      - Timing models at SS and FF, each written in a session with only its own corner loaded, from the functional constraints without driving cells
+     - ``make views`` (the router)
    * - ``final.v``
-     - Netlist of the routed design
+     - Routed netlist, with the scan chains in their final order. The timing models and the parasitics belong to this netlist.
+     - ``make shift_eco``
+   * - ``kudu_dde_scan.v``
+     - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built.
+     - ``make stitch``
+   * - ``scan_chains.txt``
+     - Length and polarity of each of the 24 chains, traced from ``final.v`` by ``scripts/scan_chains.py``
+     - ``make views``
    * - ``final.spef``
      - Extracted parasitics of the routed design
+     - ``make shift_eco`` (the router)
    * - ``kudu_dde.func.slow.sdc``, ``kudu_dde.func.fast.sdc``, ``kudu_dde.shift.slow.sdc``, ``kudu_dde.shift.fast.sdc``
-     - Constraints of the functional and the scan shift mode at SS and FF, with the clock arrival that the port budgets count from given as numbers
+     - Constraints of the functional and the scan shift mode at SS and FF, written by ``flow/view_sdc.tcl``
+     - ``make views`` (OpenROAD)
+
+The view constraints are the source constraints of each mode with one change.
+The source constraints time every port budget from the register whose clock arrival lies nearest the mean, which the sign-off's helper finds on the layout.
+In the view files that reference is replaced by the measured early and late clock arrival of that register at the file's corner, with the clocks propagated, so any timer reads them alone.
+Read with ``final.v`` and ``final.spef`` they give the same port slacks as the source constraints, to within 0.001 ps.
+Use the file of the corner you time at, and note that its numbers belong to this layout only.
 
 Outline and pins
 ================
