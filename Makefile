@@ -210,7 +210,8 @@ signoff:
 
 CI_LAYOUT_CHECKS = structure
 
-# Options of the whole sign-off run, such as --record to renew runs/signoff.csv or --release for the release bars
+# Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars and
+# compares the figures with that record, so a release needs a recorded run of the same layout first.
 SIGNOFF_FLAGS ?=
 
 clean:
