@@ -17,6 +17,25 @@ module kudu_dde_tb;
   localparam bit [7:0] REG_EPOCH = 8'h28;
   localparam bit [31:0] ID_VALUE = 32'h4B444445;
 
+  // Set a lane count below four with the define KUDU_NUM_LANES. Without it the engine is instantiated with no
+  // parameters, because the netlists have none and the sign-off's bench may override none.
+`ifdef KUDU_NUM_LANES
+  localparam int NUM_LANES = `KUDU_NUM_LANES;
+`define KUDU_DUT_PARAMETERS #(.NUM_LANES(NUM_LANES))
+`else
+  localparam int NUM_LANES = 4;
+`define KUDU_DUT_PARAMETERS
+`endif
+
+  // Each lane hashes a chunk in 256 cycles, and ingress takes a chunk in 64.
+  localparam real CHUNK_INTERVAL = (256.0 / NUM_LANES > 64.0) ? 256.0 / NUM_LANES : 64.0;
+  localparam int  CHUNK_CYCLES = int'($ceil(CHUNK_INTERVAL));
+
+  // Stretch a wait that is set for four lanes and spent mostly on hashing.
+  function automatic int lane_bound(int cycles);
+    return cycles * CHUNK_CYCLES / 64;
+  endfunction
+
   // Status copies may be 2 us old; 3,300 cycles at 1.5 GHz with margin.
   localparam int STATUS_SETTLE_CYCLES = 3300;
 
@@ -71,7 +90,7 @@ module kudu_dde_tb;
   logic [31:0]  verify_tdata_next = '0;
   logic         verify_tvalid_next = 1'b0;
 
-  kudu_dde dut (
+  kudu_dde `KUDU_DUT_PARAMETERS dut (
     .clk               (clk),
     .rst_n             (rst_n),
     .ring_clk          (ring_clk),
@@ -1367,7 +1386,7 @@ module kudu_dde_tb;
     localparam int RECOVERY_WINDOW = 32;
 
     note($sformatf("CASE rate: %0d stream(s) at full rate, all unique", streams));
-    total = warm + measured + (STALL_CYCLES + RECOVERY_BOUND) / 64 + RECOVERY_WINDOW + 24;
+    total = warm + measured + (STALL_CYCLES + RECOVERY_BOUND) / CHUNK_CYCLES + RECOVERY_WINDOW + 24;
     total = (total + streams - 1) / streams * streams;
     ingress_gap_pct = 0;
     egress_ready_pct = 100;
@@ -1382,13 +1401,15 @@ module kudu_dde_tb;
     end
 
     // steady state
-    wait_descriptors(start + warm + measured, 40 * (warm + measured) * 64, "rate");
+    wait_descriptors(start + warm + measured, 40 * (warm + measured) * CHUNK_CYCLES, "rate");
     steady = interval(start + warm, measured);
     rounded = int'(steady);
     note($sformatf("rate: %0d streams, %0.2f cycles per chunk over %0d chunks after %0d warm-up", streams, steady,
                    measured, warm));
     if (print_figure) $display("FIGURE chunk_interval_cycles %0d", rounded);
-    if (rounded > 64) fail($sformatf("chunk interval %0.2f cycles, the target is 64", steady));
+    if (rounded > CHUNK_CYCLES || rounded < int'($floor(CHUNK_INTERVAL))) begin
+      fail($sformatf("chunk interval %0.2f cycles, expected %0.2f with NUM_LANES %0d", steady, CHUNK_INTERVAL, NUM_LANES));
+    end
 
     // output stall and recovery
     egress_stall_until = cycle + STALL_CYCLES;
@@ -1396,12 +1417,14 @@ module kudu_dde_tb;
     note($sformatf("rate: egress_tready low for %0d cycles", STALL_CYCLES));
     while (cycle < stall_end + RECOVERY_BOUND) @(posedge clk);
     recovery_start = descriptors_total;
-    wait_descriptors(recovery_start + RECOVERY_WINDOW + 1, 40 * RECOVERY_WINDOW * 64, "recovery");
+    wait_descriptors(recovery_start + RECOVERY_WINDOW + 1, 40 * RECOVERY_WINDOW * CHUNK_CYCLES, "recovery");
     after = interval(recovery_start + 1, RECOVERY_WINDOW);
     note($sformatf("rate: %0.2f cycles per chunk over %0d chunks from %0d cycles after the stall", after, RECOVERY_WINDOW,
                    RECOVERY_BOUND));
-    if (int'(after) > 64) fail($sformatf("interval %0.2f cycles after the output stall, expected 64", after));
-    wait_idle(40 * total * 64, "rate");
+    if (int'(after) > CHUNK_CYCLES) begin
+      fail($sformatf("interval %0.2f cycles after the output stall, expected %0.2f", after, CHUNK_INTERVAL));
+    end
+    wait_idle(40 * total * CHUNK_CYCLES, "rate");
   endtask
 
   // R1: one chunk alone reaches its descriptor
@@ -2100,7 +2123,7 @@ module kudu_dde_tb;
       for (int s = 1; s < 8; s++) queue_sector(lba_of(29, 10 + i), s, stream_code(i), openers[i].key[s]);
     end
     queue_chunk(cut_lba, 8'd6, openers[16], 1);
-    wait_lba_descriptor(cut_lba, 4000, "early tlast after the cut first write", found);
+    wait_lba_descriptor(cut_lba, lane_bound(4000), "early tlast after the cut first write", found);
     if (found != null && (found.egress_kind == 2 || found.stream != 8'd6)) begin
       fail($sformatf("early tlast: LBA written after a cut first write committed as kind %0d stream %02h",
                      found.egress_kind, found.stream));
@@ -2593,6 +2616,8 @@ module kudu_dde_tb;
     table_clear();
     for (int i = 0; i < 256; i++) sequence_count[i] = 0;
     $display("BENCH test=%s seed=%0d period_ns=%0.4f ring_period_ns=%0.2f", test_name, seed, period_ns, ring_period_ns);
+    if (NUM_LANES != 4) note($sformatf("NUM_LANES %0d, %0.2f cycles per chunk expected", NUM_LANES, CHUNK_INTERVAL));
+    if (NUM_LANES < 1 || NUM_LANES > 4) fail($sformatf("NUM_LANES %0d is outside 1 to 4", NUM_LANES));
     if (!crc_self_check()) fail("CRC-64/XZ or CRC-32C check value wrong");
 
     power_up();
