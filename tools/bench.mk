@@ -5,11 +5,12 @@ BENCH_THREADS ?= 4
 BENCH_TOP ?= kudu_dde_tb
 BENCH_PERIOD_NS ?= 0.6666
 BENCH_RUNS ?= tb/runs.txt
+BENCH_DEFINES ?=
 BENCH_RTL ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.v)) tb/kudu_tb_pkg.sv tb/kudu_dde_tb.sv
 BENCH_VERILATOR = $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-long bench-poppy bench-model
+.PHONY: bench bench-long bench-lanes bench-poppy bench-model
 
 # Run each line of the run list through a command, keep a log per run, and count the runs that end
 # with BENCH PASS. $(1) is the log folder, $(2) the command that takes the plusargs, $(3) options
@@ -43,7 +44,7 @@ endef
 $(BENCH_VERILATOR): $(BENCH_SOURCES)
 	@mkdir -p $(@D)
 	@echo "bench: building $(BENCH_TOP) in Verilator"
-	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(BENCH_DEFINES) \
 	  --top-module $(BENCH_TOP) -Mdir $(@D) -o $(BENCH_TOP) $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 20 $(@D)/build.log; exit 1; }
 
@@ -55,6 +56,26 @@ BENCH_LONG_RUNS ?= tb/runs_long.txt
 
 bench-long: $(BENCH_VERILATOR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) BENCH_RUNS=$(BENCH_LONG_RUNS) bench
+
+# The engine at fewer lanes, each count built in its own folder, with the chunk interval of each
+BENCH_LANE_COUNTS ?= 1 2 3
+BENCH_LANE_RUNS ?= tb/runs_lanes.txt
+
+bench-lanes:
+	@status=0; \
+	for lanes in $(BENCH_LANE_COUNTS); do \
+	  echo "bench-lanes: $$lanes lane(s)"; \
+	  rm -rf $(BENCH_BUILD)/lanes$$lanes/verilator/runs; \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory BENCH_BUILD=$(BENCH_BUILD)/lanes$$lanes \
+	    BENCH_DEFINES=+define+KUDU_NUM_LANES=$$lanes BENCH_RUNS=$(BENCH_LANE_RUNS) bench || status=1; \
+	done; \
+	for lanes in $(BENCH_LANE_COUNTS); do \
+	  figure=$$(cat $(BENCH_BUILD)/lanes$$lanes/verilator/runs/test=workload*.log 2>/dev/null \
+	    | sed -n 's/^FIGURE chunk_interval_cycles //p'); \
+	  echo "bench-lanes: $$lanes lane(s), chunk interval $${figure:-missing} cycles"; \
+	  [ -n "$$figure" ] || status=1; \
+	done; \
+	exit $$status
 
 # Poppy, four-state, compiling once into its cache
 $(BENCH_BUILD)/poppy/files.f: $(BENCH_SOURCES)
