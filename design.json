@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=single +seed=2",
-      "+test=latency +buffer_bank=3 +table_bank=7 +seed=3",
+      "+test=latency +buffer_bank=0 +table_bank=7 +seed=3",
       "+test=dedup +seed=4",
       "+test=order +seed=5",
       "+test=partial +seed=6",

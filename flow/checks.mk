@@ -9,12 +9,16 @@ endif
 
 .PHONY: clock-report bank-slack check-floorplan-bad hold-buffers farthest-banks farthest-banks-fail
 
-# Farthest buffer and table banks from the south port registers, which the testbench's latency run must measure
+# Farthest buffer and table banks from the south port registers, which the latency run of the testbench must measure,
+# both in its own run list and in the sign-off's
 farthest-banks: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	@mkdir -p $(BUILD_DIR)/logs
-	BENCH_RUNS=tb/runs.txt $(layout_run) -log $(BUILD_DIR)/logs/farthest_banks.log flow/farthest_banks.tcl > /dev/null 2>&1 \
-	  || { grep -E "farthest|Error" $(BUILD_DIR)/logs/farthest_banks.log; exit 1; }
-	@grep "farthest" $(BUILD_DIR)/logs/farthest_banks.log
+	@for runs in tb/runs.txt design.json; do \
+	  echo "farthest banks: latency run of $$runs"; \
+	  BENCH_RUNS=$$runs $(layout_run) -log $(BUILD_DIR)/logs/farthest_banks.log flow/farthest_banks.tcl > /dev/null 2>&1 \
+	    || { grep -E "farthest|Error" $(BUILD_DIR)/logs/farthest_banks.log; exit 1; }; \
+	  grep "farthest" $(BUILD_DIR)/logs/farthest_banks.log; \
+	done
 
 # The same check against a run list that names the nearest banks, which it must reject
 farthest-banks-fail: $(BUILD_DIR)/$(TIMING_STAGE).odb
