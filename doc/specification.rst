@@ -375,6 +375,12 @@ A lane hashes one chunk in 256 cycles, so the sustained interval is ``256 / NUM_
 Lanes are not cut to reach a cell count.
 The outline is sized for four lanes, so at fewer lanes you get a lower utilization in the same outline.
 
+The frozen RTL meets this only at four lanes.
+At one lane the table does not elaborate, because its lane index ``LANE_W = $clog2(NUM_LANES)`` is zero bits wide.
+At two and three lanes the workload takes 161.5 and 104.4 cycles per chunk, against 128 and 85.3, because egress and ingress go ahead of the lanes on a shared bank, and when the lanes are the bottleneck the bank rotation does not form and the 256-cycle promotion never fires.
+With the index widened in a copy, one lane took 299.5 cycles per chunk, of which about 48 a chunk were lost to egress and ingress on the lane's bank.
+Both need an RTL change after freeze, with a new layout and sign-off.
+
 Latency budgets
 ===============
 
@@ -827,6 +833,8 @@ The self-checking testbench is written from this specification and the interface
      - ``rst_n`` and ``ring_rst_n`` swept across configuration writes, so that a reset meets every cycle of a handshake between the clocks.
    * - ``random``
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
+   * - ``bench-lanes`` (outside the sign-off)
+     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). It fails on the frozen RTL, as section Lanes gives.
    * - ``counters`` (long)
      - ``PARTIAL_COUNT`` and the other counters read at 65,535, 65,536 and 65,537 partial commits, across the carry between the 16-bit halves of a counter (1.05 million cycles, 19.7 s in Verilator). It is listed in ``tb/runs_long.txt`` outside the sign-off's run list, and ``make signoff`` runs it.
 
