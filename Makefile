@@ -206,13 +206,14 @@ signoff:
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack hold-buffers farthest-banks farthest-banks-fail
 	$(MAKE) -f tools/bench.mk bench-long
-	signoff run signoff/kudu_dde.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
+	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure
 
 # Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars and
 # compares the figures with that record, so a release needs a recorded run of the same layout first.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -74,13 +74,6 @@ modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through the main reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["ingress_rst_n", "buffer_rst_n", "lane_rst_n", "table_rst_n", "order_rst_n", "egress_rst_n", "ring_main_rst_n"]
-modes = ["func"]
-reason = "test bypass of the reset synchronizer, which scan_mode = 0 closes in functional operation"
-
-[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.u_sync.first_stage"]
