@@ -2,9 +2,10 @@
 
 FORMAL_BUILD ?= build/formal
 FORMAL_TIME_LIMIT ?= 3600
+RELEASE_SBY = tests/formal/ingress_release.sby
 PROBE_SBY = tests/formal/lane_probe.sby
 
-.PHONY: proof proof-fail proof-probe proof-probe-fail
+.PHONY: proof proof-fail proof-probe proof-probe-fail proof-release proof-release-fail
 
 # Run task $(2) of proof file $(1) and require the verdict $(3). Prints the verdict lines and the wall time. A
 # time-out, an undecided proof or a tool error is never taken for the verdict asked for.
@@ -29,6 +30,20 @@ proof-probe-fail:
 	$(call sby_expect,$(PROBE_SBY),order_wrong,FAIL)
 	$(call sby_expect,$(PROBE_SBY),lane_wrong,FAIL)
 
-proof: proof-probe
+# A closing slot never releases itself, so the slot_closing term of the release is redundant. Each stage assumes
+# the invariants of the stages before it.
+proof-release:
+	$(call sby_expect,$(RELEASE_SBY),release_fifo,PASS)
+	$(call sby_expect,$(RELEASE_SBY),release_lba,PASS)
+	$(call sby_expect,$(RELEASE_SBY),release_compare,PASS)
+	$(call sby_expect,$(RELEASE_SBY),release_unique,PASS)
+	$(call sby_expect,$(RELEASE_SBY),release_flight,PASS)
+	$(call sby_expect,$(RELEASE_SBY),release,PASS)
 
-proof-fail: proof-probe-fail
+# Wrong expectation: a written open chunk is never older than an unwritten one.
+proof-release-fail:
+	$(call sby_expect,$(RELEASE_SBY),wrong,FAIL)
+
+proof: proof-probe proof-release
+
+proof-fail: proof-probe-fail proof-release-fail
