@@ -206,6 +206,7 @@ signoff:
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack hold-buffers farthest-banks farthest-banks-fail
 	$(MAKE) -f tools/bench.mk bench-long
+	$(MAKE) -f tests/formal/formal.mk proof proof-fail
 	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure

@@ -833,6 +833,10 @@ The self-checking testbench is written from this specification and the interface
      - ``rst_n`` and ``ring_rst_n`` swept across configuration writes, so that a reset meets every cycle of a handshake between the clocks.
    * - ``random``
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
+   * - ``proof-release`` (formal)
+     - The ``slot_closing`` term of slot 2 in the release condition of ``kudu_ingress_slots`` cannot change the release: slot 2 is never closing while idle with no sector written. Six k-induction stages in sby (smtbmc with yices, and z3 for the stage that keeps one matchable chunk per LBA), each assuming the ones before, with chunk LBAs limited to 32 values, which gives every pattern of equal and unequal LBAs among the 23 held at once (``make -f tests/formal/formal.mk proof-release``).
+   * - ``proof-probe`` (formal)
+     - No lane finishes a chunk while its last probe waits, so the held-result branch of ``kudu_lane`` cannot be reached: ``result_ready`` of the ordering unit is proved high from the second cycle after reset, and under it k-induction on four lanes and the table proves the branch dead (``make -f tests/formal/formal.mk proof-probe``).
    * - ``bench-lanes`` (outside the sign-off)
      - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). It fails on the frozen RTL, as section Lanes gives.
    * - ``counters`` (long)
