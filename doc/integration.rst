@@ -65,7 +65,26 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Run r1 drew 389 mW on the bench's workload at TT, of which the macros took 315 mW under the assumed 5 mW and 2 mW each.
+Run r3 draws 389 mW on the bench's workload at TT, as the sign-off's power report splits it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Power (mW)
+   * - Macros, full-load figures added by the sign-off (32 x 5 mW and 2 x 2 mW, assumed)
+     - 164.0
+   * - Macros, their Liberty power
+     - 151.3
+   * - Clock tree and clock gates
+     - 15.1
+   * - Registers
+     - 22.3
+   * - Combinational logic
+     - 36.0
+
+The macro views are typical only, so both macro rows are estimates, and glitch power is left out.
 
 Clocks and timing
 =================
@@ -77,20 +96,59 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r2)
+   * - Clock arrival at the registers (run r3)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
-     - 322
-     - 224
+     - 345
+     - 242
    * - ``clk``, port registers, mean
-     - 321
-     - 224
+     - 334
+     - 237
    * - ``ring_clk``, mean
-     - 174
-     - 109
+     - 175
+     - 111
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
+
+Latency
+=======
+
+The requirements bound two latencies at the farthest bank.
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r3 (``make farthest-banks``).
+The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 30 25
+
+   * - Figure
+     - Bound (cycles)
+     - Measured (cycles)
+     - Run
+   * - Buffer read, bank 0, RTL
+     - 9
+     - 6
+     - r3, testbench in Verilator
+   * - Buffer read, bank 0, routed netlist
+     - 9
+     - 6
+     - r3, sign-off gate simulation
+   * - Table probe, bank 7, RTL
+     - 9
+     - 6
+     - r3, testbench in Verilator
+   * - Table probe, bank 7, routed netlist
+     - 9
+     - 6
+     - r3, sign-off gate simulation
+
+The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
+
+  [415] CASE latency: farthest buffer bank 0, farthest table bank 7
+  [5776] latency: buffer bank 0, 6 cycles; table bank 7, 6 cycles
+  FIGURE buffer_read_cycles 6
+  FIGURE probe_cycles 6
 
 Resets
 ======
