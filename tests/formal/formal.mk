@@ -4,8 +4,10 @@ FORMAL_BUILD ?= build/formal
 FORMAL_TIME_LIMIT ?= 3600
 RELEASE_SBY = tests/formal/ingress_release.sby
 PROBE_SBY = tests/formal/lane_probe.sby
+WRITEBACK_SBY = tests/formal/table_writeback.sby
 
-.PHONY: proof proof-fail proof-probe proof-probe-fail proof-release proof-release-fail
+.PHONY: proof proof-fail proof-probe proof-probe-fail proof-release proof-release-fail proof-writeback \
+  proof-writeback-fail
 
 # Run task $(2) of proof file $(1) and require the verdict $(3). Prints the verdict lines and the wall time. A
 # time-out, an undecided proof or a tool error is never taken for the verdict asked for.
@@ -44,6 +46,15 @@ proof-release:
 proof-release-fail:
 	$(call sby_expect,$(RELEASE_SBY),wrong,FAIL)
 
-proof: proof-probe proof-release
+# A table bank never reads a bucket ahead of the write-back of the insert before it, and every insert writes its
+# tag, reference and age 1 to the probed bucket in the cycle after the miss result.
+proof-writeback:
+	$(call sby_expect,$(WRITEBACK_SBY),writeback,PASS)
 
-proof-fail: proof-probe-fail proof-release-fail
+# Wrong expectation: a bank is never granted in the cycle after its take.
+proof-writeback-fail:
+	$(call sby_expect,$(WRITEBACK_SBY),writeback_wrong,FAIL)
+
+proof: proof-probe proof-release proof-writeback
+
+proof-fail: proof-probe-fail proof-release-fail proof-writeback-fail
