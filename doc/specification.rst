@@ -269,6 +269,8 @@ A probe reads the bucket, compares the four tags at the bank, and on a miss writ
 Each bank works on one probe at a time, from accepting it until the write-back (or the compare, on a hit), which covers all buckets of that bank.
 A probe to a busy bank waits at the crossbar, and this wait is the conflict penalty of the engine.
 Two probes of one bucket are therefore served one after the other, and the second sees the entry inserted by the first.
+Note that the bank accepts its next probe in the cycle after its result is taken, while the write-back of a miss is still on its way to the macros.
+The write-back reaches the macros in the following cycle and the next probe's read one cycle after that, so the read always returns the new entry.
 
 After ``rst_n`` the table writes zero into all buckets of all banks at once, which takes 256 cycles.
 Probes wait until it is done.
@@ -837,6 +839,8 @@ The self-checking testbench is written from this specification and the interface
      - The ``slot_closing`` term of slot 2 in the release condition of ``kudu_ingress_slots`` cannot change the release: slot 2 is never closing while idle with no sector written. Six k-induction stages in sby (smtbmc with yices, and z3 for the stage that keeps one matchable chunk per LBA), each assuming the ones before, with chunk LBAs limited to 32 values, which gives every pattern of equal and unequal LBAs among the 23 held at once (``make -f tests/formal/formal.mk proof-release``).
    * - ``proof-probe`` (formal)
      - No lane finishes a chunk while its last probe waits, so the held-result branch of ``kudu_lane`` cannot be reached: ``result_ready`` of the ordering unit is proved high from the second cycle after reset, and under it k-induction on four lanes and the table proves the branch dead (``make -f tests/formal/formal.mk proof-probe``).
+   * - ``proof-writeback`` (formal)
+     - No read of a table bank goes ahead of the write-back of the miss before it, and every miss writes its tag, its reference as given in the result, and age 1 into the probed bucket. k-induction in sby (smtbmc with yices) on the table with four free lanes, a free ``result_ready`` and a clear that may end after any number of cycles (``make -f tests/formal/formal.mk proof-writeback``, 24 s). A copy of the table that lets a bank be granted in the cycle its result is taken fails it at the first such grant.
    * - ``bench-lanes`` (outside the sign-off)
      - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). It fails on the frozen RTL, as section Lanes gives.
    * - ``counters`` (long)
