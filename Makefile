@@ -52,7 +52,7 @@ $(eval $(call stamp,pins,$(layout_common) flow/pins.tcl $(BUILD_DIR)/2_macros.od
   WEST_PIN_PITCH PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS))
 $(eval $(call stamp,grid,$(layout_common) flow/grid.tcl $(BUILD_DIR)/3_pins.odb,TAP_CELL_NAME TAPCELL_DISTANCE \
   MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_M5_STRAPS PDN_M6_STRAPS PDN_M7_STRAPS PDN_M8_STRAPS PDN_M9_STRAPS \
-  PDN_MACRO_M5_STRAPS))
+  PDN_MACRO_M5_STRAPS MACRO_GRID_HALO))
 $(eval $(call stamp,scan,$(layout_common) flow/scan.tcl $(BUILD_DIR)/4_grid.odb,SCAN_FLOP_MAP))
 $(eval $(call stamp,place,$(layout_common) flow/place.tcl $(FUNC_SDC) $(BUILD_DIR)/5_scan.odb,PLACE_DENSITY \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS))

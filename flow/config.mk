@@ -63,6 +63,9 @@ export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
 export PDN_M7_STRAPS = 0.288 0.096 10.8 2.7
 export PDN_M8_STRAPS = 1.6 1.0 10.8 2.0
 export PDN_MACRO_M5_STRAPS = 0.12 0.072 1.08 0.3
+# Halo of the macros' grid, x and y in um: the core's straps stop there, and must reach the rails of the rows beside
+# each macro row, which end at the rows' halo.
+export MACRO_GRID_HALO = 1.08 0.54
 export PDN_M9_STRAPS = 1.6 1.0 10.8 2.0
 
 # Scan

@@ -40,8 +40,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the macros' M4 supply pins to dense M5 straps over them
 # With only the core's M5 straps, a register file met one strap pair and read the worst static drop of the die.
+# The core's straps stop at this grid's halo. At the rows' halo, the VDD straps stopped short of the rail of the row
+# that touches a macro row, which was then fed along its M1 and M2 rails from up to 22 um away, and the clock
+# buffers on it read the worst drop of the die; a smaller halo carries the straps onto that rail.
+lassign $::env(MACRO_GRID_HALO) halo_x halo_y
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} -orient {R0 MY} \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_straps macros MACRO_M5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
