@@ -270,6 +270,51 @@ foreach {gate arrivals} $port_gates {
     [$gate getName] [llength $arrivals] $registers $mean [[lindex $tap 0] getName] [lindex $tap 3]]
 }
 
+# Move the reset synchronizer of clk to the ungated leaf whose registers arrive nearest the mean
+# Its first stage is the port register of rst_n, and no clock gate clocks it. The tree builder hung it on an early
+# leaf, and in run r3 both stages were clocked 34 ps ahead of the mean at the slow corner, out of the port registers'
+# window. Both stages move together, so that the synchronizer keeps one leaf.
+estimate_parasitics -placement
+set leaves {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $upright $net]} {
+    dict lappend leaves $net [get_property $pin arrival_max_rise]
+  }
+}
+set first_stage [port_register [[$block findBTerm rst_n] getNet] 1]
+if {$first_stage eq "NULL" || ![string match *first_stage* [$first_stage getName]]} {
+  error "rst_n reaches no synchronizer first stage through buffers"
+}
+set second_stage [$block findInst [string map {first_stage sync_out} [$first_stage getName]]]
+if {$second_stage eq "NULL"} {
+  error "no second stage beside [$first_stage getName]"
+}
+lassign [$first_stage getLocation] x y
+set best ""
+set best_cost 1e30
+foreach {net arrivals} $leaves {
+  set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [[net_driver $net] getLocation] dx dy
+  set cost [expr {abs($arrival - $mean) + 0.2 * [ord::dbu_to_microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
+  if {$cost < $best_cost} {
+    set best [list $net $arrival]
+    set best_cost $cost
+  }
+}
+set before [pin_arrival $first_stage CLK]
+foreach stage [list $first_stage $second_stage] {
+  set clock_pin [$stage findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+}
+puts [format "reset synchronizer: clocked at %.1f ps against a mean of %.1f, moved to %s, whose registers arrive at %.1f ps" \
+  $before $mean [[lindex $best 0] getName] [lindex $best 1]]
+
 # Reorder each scan chain by clock net, latest arrival first
 # Flops on one clock net shift with little skew, and between nets each chain steps from a later arrival to an
 # earlier one, so that shift hold is met with few delay cells. The chains keep the flops that stitching gave them.
@@ -299,6 +344,27 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set flops [serpentine [dict get $groups [lindex $entry 0]] $band]
     lappend order {*}[lmap flop $flops {lindex $flop 0}]
   }
+  # End a chain of clk on its flop clocked nearest the mean arrival, and no chain on a synchronizer's first stage
+  # The last flop drives scan_out, whose budgets make it a port register in the functional mode too. Latest first
+  # alone ends each chain on its earliest leaf: on one placement, seven chain ends were clocked 30 to 36 ps ahead of
+  # the mean, at the edge of the port registers' window.
+  set last ""
+  set last_cost 1e30
+  foreach flop $order {
+    if {[string match *first_stage* [$flop getName]] || \
+        ![dict exists $register_arrival [string map {\\ {}} [$flop getName]]]} {
+      continue
+    }
+    set cost [expr {abs([pin_arrival $flop CLK] - $mean)}]
+    if {$cost < $last_cost} {
+      set last $flop
+      set last_cost $cost
+    }
+  }
+  if {$last ne ""} {
+    set index [lsearch -exact $order $last]
+    set order [concat [lreplace $order $index $index] [list $last]]
+  }
   while {[string match *first_stage* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
   }
@@ -312,7 +378,8 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   set input [[output_buffer "scan_out\[$chain\]"] findITerm A]
   $input disconnect
   $input connect $previous
-  puts "chain $chain: [llength $order] flops on [dict size $groups] clock nets"
+  puts [format "chain %d: %d flops on %d clock nets, the last clocked at %.1f ps (clk mean %.1f)" $chain [llength $order] \
+    [dict size $groups] [pin_arrival [lindex $order end] CLK] $mean]
 }
 puts "cells left driving nothing after reordering, removed: [remove_idle_cells]"
 
