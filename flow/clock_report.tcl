@@ -36,6 +36,7 @@ foreach clock {clk ring_clk} {
     }
     set time [midway_arrival $pin]
     dict set arrival $name $time
+    dict set clock_of $name $clock
     lappend times $time
   }
   if {![llength $times]} {
@@ -48,8 +49,11 @@ foreach clock {clk ring_clk} {
     $high [expr {$high - $low}]]
 }
 
-# Find the register behind each data port
-set groups {ingress_t ingress egress_t egress descriptor_t descriptor verify_t verify ring_in_ ring ring_out_ ring}
+# Find the register behind each data port, the reset synchronizers' first stages and the scan chains' last flops
+# The scan outputs have budgets in the functional mode too, so the last flop of each chain is a port register of its
+# clock there. The groups on clk make up all its port registers.
+set groups {ingress_t ingress egress_t egress descriptor_t descriptor verify_t verify ring_in_ ring ring_out_ ring
+  rst_n reset ring_rst_n ring scan_out scan}
 set members {}
 set bare {}
 foreach bterm [$block getBTerms] {
@@ -72,6 +76,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [string map {\\ {}} [$register getName]]
+  if {$group eq "scan" && [dict exists $clock_of $name] && [dict get $clock_of $name] eq "ring_clk"} {
+    set group ring
+  }
   dict set members $group $name 1
   if {$group ne "ring"} {
     dict set members "all on clk" $name 1
@@ -82,7 +89,7 @@ foreach bterm [$block getBTerms] {
 lappend lines ""
 lappend lines [format "%-11s %-8s %9s %8s %8s %8s %8s %12s %12s" "port group" clock registers min mean max spread \
   "mean offset" "worst offset"]
-foreach group {ingress egress descriptor verify ring "all on clk"} {
+foreach group {ingress egress descriptor verify reset scan ring "all on clk"} {
   set clock [expr {$group eq "ring" ? "ring_clk" : "clk"}]
   set clock_mean [dict get $mean_of $clock]
   set times {}
