@@ -39,7 +39,7 @@ module kudu_table
   localparam int ENTRY_W = 64;
   localparam int ROW_W = WAYS * ENTRY_W;
   localparam int BANK_W = $clog2(TABLE_BANKS);
-  localparam int LANE_W = $clog2(NUM_LANES);
+  localparam int LANE_W = (NUM_LANES > 1) ? $clog2(NUM_LANES) : 1;
   localparam int REF_LSB = ENTRY_TAG_W;
   localparam int AGE_LSB = ENTRY_TAG_W + REF_W;
 
