@@ -1381,9 +1381,11 @@ module kudu_dde_tb;
     longint stall_end;
     int     recovery_start;
     int     rounded;
+    int     window;
     localparam int STALL_CYCLES = 280;
     localparam int RECOVERY_BOUND = 1024;
-    localparam int RECOVERY_WINDOW = 32;
+    localparam int REPEAT = (4 % NUM_LANES == 0) ? 4 : 4 * NUM_LANES;
+    localparam int RECOVERY_WINDOW = 32 - 32 % REPEAT;
 
     note($sformatf("CASE rate: %0d stream(s) at full rate, all unique", streams));
     total = warm + measured + (STALL_CYCLES + RECOVERY_BOUND) / CHUNK_CYCLES + RECOVERY_WINDOW + 24;
@@ -1402,10 +1404,13 @@ module kudu_dde_tb;
 
     // steady state
     wait_descriptors(start + warm + measured, 40 * (warm + measured) * CHUNK_CYCLES, "rate");
-    steady = interval(start + warm, measured);
+    // Lanes that run in step finish their chunks together, and the banks take four chunks each, so the
+    // descriptors repeat every REPEAT chunks. Measure whole repeats (at three lanes 12 chunks, 1,024 cycles).
+    window = measured - measured % REPEAT;
+    steady = interval(start + warm, window);
     rounded = int'(steady);
     note($sformatf("rate: %0d streams, %0.2f cycles per chunk over %0d chunks after %0d warm-up", streams, steady,
-                   measured, warm));
+                   window, warm));
     if (print_figure) $display("FIGURE chunk_interval_cycles %0d", rounded);
     if (rounded > CHUNK_CYCLES || rounded < int'($floor(CHUNK_INTERVAL))) begin
       fail($sformatf("chunk interval %0.2f cycles, expected %0.2f with NUM_LANES %0d", steady, CHUNK_INTERVAL, NUM_LANES));
