@@ -67,12 +67,15 @@ module kudu_buffer_arbiter #(
     end
   end
 
+  // Below four lanes the lanes set the chunk rate, so a lane also goes ahead of egress.
+  localparam bit LANES_BEFORE_EGRESS = NUM_LANES < 4;
+
   // find lanes whose bank is not taken
   logic [NUM_LANES-1:0] lane_eligible;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_eligible
     assign lane_eligible[lane] = lane_valid[lane]
-                               & ~(egress_valid & (lane_bank[lane] == egress_bank))
+                               & ~(~LANES_BEFORE_EGRESS & egress_valid & (lane_bank[lane] == egress_bank))
                                & ~(write_valid & (lane_bank[lane] == write_bank));
   end
 
@@ -102,11 +105,19 @@ module kudu_buffer_arbiter #(
   // egress first, then ingress, unless a lane is urgent
   logic urgent_on_egress;
   logic urgent_on_write;
+  logic lane_on_egress;
 
   assign urgent_on_egress = urgent_any & (urgent_bank == egress_bank);
   assign urgent_on_write = urgent_any & (urgent_bank == write_bank);
 
-  assign egress_ready = ~urgent_on_egress;
+  always_comb begin
+    lane_on_egress = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      lane_on_egress = lane_on_egress | (lane_ready[lane] & (lane_bank[lane] == egress_bank));
+    end
+  end
+
+  assign egress_ready = ~urgent_on_egress & ~(LANES_BEFORE_EGRESS & lane_on_egress);
   assign write_ready = ~urgent_on_write & ~(egress_valid & (egress_bank == write_bank));
 
 endmodule

@@ -174,7 +174,9 @@ module kudu_dde
   logic                  sent_valid;
   logic [SLOT_W-1:0]     sent_slot;
 
-  kudu_ingress u_ingress (
+  kudu_ingress #(
+    .NUM_LANES (NUM_LANES)
+  ) u_ingress (
     .clk                  (clk),
     .rst_n                (ingress_rst_n),
     .scan_en              (scan_en),

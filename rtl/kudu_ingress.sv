@@ -2,7 +2,9 @@
 
 module kudu_ingress
   import kudu_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 4
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -253,7 +255,9 @@ module kudu_ingress
     accepted_last <= write_last;
   end
 
-  kudu_ingress_slots u_slots (
+  kudu_ingress_slots #(
+    .NUM_LANES (NUM_LANES)
+  ) u_slots (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),

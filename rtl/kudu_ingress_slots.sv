@@ -2,7 +2,9 @@
 
 module kudu_ingress_slots
   import kudu_pkg::*;
-(
+#(
+  parameter int NUM_LANES = 4
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -309,8 +311,21 @@ module kudu_ingress_slots
     assign bank_empty[bank] = &slot_free[bank*4 +: 4];
   end
 
+  // Below four lanes the slots stay full, and a chunk opened in a bank that is still draining keeps
+  // ingress, egress and the lanes on one bank. Wait for a bank of closed chunks to drain instead.
+  localparam bit WAIT_FOR_BANK = NUM_LANES < 4;
+
+  logic [BANKS-1:0] bank_draining;
+  logic             bank_wait;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_draining
+    assign bank_draining[bank] = ~bank_empty[bank] & ~|(slot_open[bank*4 +: 4] | slot_closing[bank*4 +: 4]);
+  end
+
+  assign bank_wait = WAIT_FOR_BANK & ~|fill_bank_free & ~|bank_empty & |(bank_draining & ~(BANKS'(1) << fill_bank));
+
   always_comb begin
-    candidate_valid = |slot_free;
+    candidate_valid = |slot_free & ~bank_wait;
     candidate_slot = '0;
     for (int slot = SLOTS-1; slot >= 0; slot--) begin
       if (slot_free[slot]) begin
