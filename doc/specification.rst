@@ -118,10 +118,17 @@ The allocator opens new chunks in the current fill bank until its four slots are
 It then moves to a bank whose four slots are all free.
 Only when no bank is wholly free does it take any free slot, the lowest index first.
 
+Below four lanes the lanes set the rate, and the slots stay full.
+A chunk opened in a free slot of a bank that egress is still draining would then put ingress, egress and the lanes on one bank.
+While its fill bank is full and no bank is wholly free, the allocator therefore waits as long as another bank holds closed chunks and no open one.
+It takes any free slot only when every other bank holds an open chunk.
+
 When a sector needs a new slot and none is free, ingress holds the sector (``ingress_tready`` low) and acts as follows:
 
 * If all 16 slots hold open chunks, the open chunk that was opened first is closed at once as partial, and the sector waits until its slot frees.
 * Otherwise some slots hold closed chunks, and the sector waits for one of them to drain. Nothing is flushed.
+
+A sector that waits for a draining bank below four lanes is held in the same way, and nothing is flushed.
 
 Flushing only when all slots are open keeps the engine from splitting chunks after a stall at the output.
 While egress is stopped, closed chunks hold most of the slots.
@@ -156,6 +163,11 @@ With one host stream, the chunk in position 0 closes while ingress writes positi
 If the lanes went first, ingress would stall there at every close and the rotation would not form (about 105 cycles per chunk for one stream).
 With ingress ahead, the lane reads that bank once ingress has moved on, which takes at most 192 cycles, so the 256-cycle promotion does not fire in the rotation.
 The promotion bounds the wait of a lane under irregular traffic, where ingress can keep writing the same bank for longer than one period.
+
+Below four lanes a lane request also goes ahead of egress, and ingress still goes ahead of the lane.
+The lanes then set the chunk rate, so every cycle that a lane waits is lost, while egress needs at most three quarters of the cycles of a bank.
+Where ingress, egress and a lane that is not promoted meet in one bank, egress is served.
+The 256-cycle promotion is the same at every lane count.
 
 The slot can be reused only after egress has sent its last word.
 A lane reads only closed chunks and ingress writes only open ones, so no read and write of the same word can meet.
@@ -377,11 +389,36 @@ A lane hashes one chunk in 256 cycles, so the sustained interval is ``256 / NUM_
 Lanes are not cut to reach a cell count.
 The outline is sized for four lanes, so at fewer lanes you get a lower utilization in the same outline.
 
-The frozen RTL meets this only at four lanes.
-At one lane the table does not elaborate, because its lane index ``LANE_W = $clog2(NUM_LANES)`` is zero bits wide.
-At two and three lanes the workload takes 161.5 and 104.4 cycles per chunk, against 128 and 85.3, because egress and ingress go ahead of the lanes on a shared bank, and when the lanes are the bottleneck the bank rotation does not form and the 256-cycle promotion never fires.
-With the index widened in a copy, one lane took 299.5 cycles per chunk, of which about 48 a chunk were lost to egress and ingress on the lane's bank.
-Both need an RTL change after freeze, with a new layout and sign-off.
+Below four lanes the buffer follows the two rules for fewer lanes in sections Slot allocation and flush and Bank rotation and arbitration.
+Without them a lane waits for egress and ingress on its bank, and the rotation does not form.
+At four lanes neither rule applies, and the logic is the same as without them.
+
+The intervals below are from ``make -f tools/bench.mk bench-lanes`` and, at four lanes, ``make -f tools/bench.mk bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Lanes
+     - Target (cycles per chunk)
+     - Four streams (``workload``)
+     - One stream (``single``)
+   * - 1
+     - 256
+     - 256.00
+     - 256.00
+   * - 2
+     - 128
+     - 128.00
+     - 128.00
+   * - 3
+     - 85.33
+     - 85.33
+     - 85.33
+   * - 4
+     - 64
+     - 64.00
+     - 64.00
 
 Latency budgets
 ===============
@@ -842,7 +879,7 @@ The self-checking testbench is written from this specification and the interface
    * - ``proof-writeback`` (formal)
      - No read of a table bank goes ahead of the write-back of the miss before it, and every miss writes its tag, its reference as given in the result, and age 1 into the probed bucket. k-induction in sby (smtbmc with yices) on the table with four free lanes, a free ``result_ready`` and a clear that may end after any number of cycles (``make -f tests/formal/formal.mk proof-writeback``, 24 s). A copy of the table that lets a bank be granted in the cycle its result is taken fails it at the first such grant.
    * - ``bench-lanes`` (outside the sign-off)
-     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). It fails on the frozen RTL, as section Lanes gives.
+     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). At three lanes the lanes run in step and the descriptors repeat every 12 chunks (1,024 cycles), so the rate is taken over 60 and 24 chunks instead of 64 and 32.
    * - ``counters`` (long)
      - ``PARTIAL_COUNT`` and the other counters read at 65,535, 65,536 and 65,537 partial commits, across the carry between the 16-bit halves of a counter (1.05 million cycles, 19.7 s in Verilator). It is listed in ``tb/runs_long.txt`` outside the sign-off's run list, and ``make signoff`` runs it.
 
