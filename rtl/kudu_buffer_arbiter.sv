@@ -67,7 +67,7 @@ module kudu_buffer_arbiter #(
     end
   end
 
-  // Below four lanes the lanes set the chunk rate, so a lane also goes ahead of egress.
+  // Let a lane go ahead of egress below four lanes, where the lanes set the chunk rate.
   localparam bit LANES_BEFORE_EGRESS = NUM_LANES < 4;
 
   // find lanes whose bank is not taken
@@ -102,7 +102,7 @@ module kudu_buffer_arbiter #(
     end
   end
 
-  // egress first, then ingress, unless a lane is urgent
+  // egress, then ingress, unless a lane is urgent or goes first
   logic urgent_on_egress;
   logic urgent_on_write;
   logic lane_on_egress;

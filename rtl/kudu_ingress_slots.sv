@@ -311,8 +311,8 @@ module kudu_ingress_slots
     assign bank_empty[bank] = &slot_free[bank*4 +: 4];
   end
 
-  // Below four lanes the slots stay full, and a chunk opened in a bank that is still draining keeps
-  // ingress, egress and the lanes on one bank. Wait for a bank of closed chunks to drain instead.
+  // Below four lanes, wait for a bank of closed chunks to drain rather than open a chunk beside them.
+  // The slots stay full there, and a chunk opened in a draining bank keeps ingress, egress and the lanes on one bank.
   localparam bit WAIT_FOR_BANK = NUM_LANES < 4;
 
   logic [BANKS-1:0] bank_draining;

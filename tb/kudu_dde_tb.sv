@@ -1404,8 +1404,8 @@ module kudu_dde_tb;
 
     // steady state
     wait_descriptors(start + warm + measured, 40 * (warm + measured) * CHUNK_CYCLES, "rate");
-    // Lanes that run in step finish their chunks together, and the banks take four chunks each, so the
-    // descriptors repeat every REPEAT chunks. Measure whole repeats (at three lanes 12 chunks, 1,024 cycles).
+    // Measure whole repeats of the descriptor pattern. Lanes that run in step finish together and a bank
+    // takes four chunks, so the pattern repeats every REPEAT chunks (12 at three lanes, 1,024 cycles).
     window = measured - measured % REPEAT;
     steady = interval(start + warm, window);
     rounded = int'(steady);
