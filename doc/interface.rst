@@ -671,6 +671,7 @@ Back-pressure
 
 ``egress_tready`` and ``descriptor_tready`` can fall in any cycle, and ``ingress_tvalid`` and ``verify_tvalid`` can be low in any cycle, without loss or reordering.
 While ``egress_tready`` is low, slots do not free, and ingress stops once all slots are taken.
+Below four lanes a sector that needs a new slot can also wait while a slot is free, until a bank of closed chunks has drained (specification section Slot allocation and flush).
 While ``descriptor_tready`` is low, commits wait, and ingress stops once 64 chunks lie between close and commit.
 Verify responses are taken during either stall.
 The verify time-out counts from the last beat of a chunk, so a stalled egress does not time out chunks that it has not sent.

@@ -121,6 +121,7 @@ Only when no bank is wholly free does it take any free slot, the lowest index fi
 Below four lanes the lanes set the rate, and the slots stay full.
 A chunk opened in a free slot of a bank that egress is still draining would then put ingress, egress and the lanes on one bank.
 While its fill bank is full and no bank is wholly free, the allocator therefore waits as long as another bank holds closed chunks and no open one.
+A chunk counts as open here until it has its sequence number.
 It takes any free slot only when every other bank holds an open chunk.
 
 When a sector needs a new slot and none is free, ingress holds the sector (``ingress_tready`` low) and acts as follows:
