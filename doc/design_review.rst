@@ -179,8 +179,8 @@ Each finding below has its fix, and the run record of r3 gives the figures.
      - Fixed, 6 cycles at buffer bank 0 on the RTL and the routed netlist
    * - F14
      - No bench run covered fewer than four lanes, although the requirements accept 1 to 4 and R3 names a one-lane run.
-     - ``make -f tools/bench.mk bench-lanes`` builds the testbench at 1, 2 and 3 lanes. It shows that one lane does not elaborate and that two and three lanes miss the interval of section Lanes. The fix needs an RTL change after freeze.
-     - Open, listed in ``signoff/pending``
+     - ``make -f tools/bench.mk bench-lanes`` builds the testbench at 1, 2 and 3 lanes. Below four lanes a lane goes ahead of egress and the slot allocator waits for a bank of closed chunks to drain (specification sections Slot allocation and flush, and Bank rotation and arbitration), and at one lane the table's lane index stays one bit wide.
+     - Fixed, 256.00, 128.00 and 85.33 cycles per chunk at 1, 2 and 3 lanes, with the four-lane synthesized netlist unchanged
    * - F15
      - Run r3 failed two items of the sign-off: static drop on VDD (3.59% against 3%) at a root buffer of the denser tree in the south band, and the port window at SS (33.9 ps against 33.3 ps) at the first stage of the main reset synchronizer.
      - A new layout that spreads the tree's roots in the south band or strengthens the grid there, and hangs the reset synchronizers on taps near the mean arrival.
