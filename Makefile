@@ -205,7 +205,7 @@ signoff:
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
 	$(MAKE) clock-report bank-slack hold-buffers farthest-banks farthest-banks-fail
-	$(MAKE) -f tools/bench.mk bench-long
+	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
 	$(MAKE) -f tests/formal/formal.mk proof proof-fail
 	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
