@@ -96,18 +96,20 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r3)
+   * - Clock arrival at the registers (run r4)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
-     - 345
-     - 242
+     - 378
+     - 269
    * - ``clk``, port registers, mean
-     - 334
-     - 237
+     - 373
+     - 269
    * - ``ring_clk``, mean
-     - 175
-     - 111
+     - 179
+     - 112
+
+The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 13.7 ps of the mean at SS.
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
 
@@ -115,7 +117,7 @@ Latency
 =======
 
 The requirements bound two latencies at the farthest bank.
-The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r3 (``make farthest-banks``).
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (290 um) and table bank 7 (431 um) in run r4 (``make farthest-banks``).
 The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
 
 .. list-table::

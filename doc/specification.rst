@@ -698,11 +698,16 @@ Clocks
 ``clk`` enters at the south end of the west edge.
 The tree builder builds one balanced tree from the pin, with the clock gates of the units and register groups as its branches.
 The port registers along the south band get a separate branch with at most one gating level, balanced within 30 ps among themselves, and the gates of that branch are moved to taps of the tree that put the port registers near the mean arrival.
+The other port registers of ``clk`` are the two stages of the main reset synchronizer, whose first stage takes ``rst_n``, and the last flop of each scan chain, which drives ``scan_out`` and has budgets in the functional mode too.
+The synchronizer moves to the ungated leaf whose registers arrive nearest the mean, and each chain ends on its flop clocked nearest the mean.
 
-The insertion delay at SS is budgeted at 380 ps at the latest register.
+The insertion delay at SS is budgeted at 400 ps at the latest register.
 The 27,704 registers on ``clk`` need over 1,000 leaf buffers at the 60 ps limit on clock slew at a register, with leaf clusters of at most 32 registers.
 The latest paths then pass ten cells: the buffer at the pin, five levels of the tree, the clock gate and three levels of the gated branch.
 Each stage takes 22 to 45 ps with its wire at SS, 33 ps on average, which gives about 330 ps, and the skew of the tree adds up to 40 ps at the latest registers.
+The tree builder places its upper levels from where the registers lie, so a change of placement alone moves the whole tree.
+Run r4 changed only the power grid beside the macro rows ahead of placement, which moved most cells by under 2 um, and its tree came out 33 ps longer than that of r3 with the same settings, its root 15 um from the pin.
+The budget allows for that spread.
 The plan's first budget of 250 ps counted only the wire from the pin to the farthest register.
 
 .. list-table::
@@ -725,6 +730,10 @@ The plan's first budget of 250 ps counted only the wire from the pin to the fart
      - 311
      - 345
      - 367
+   * - The same tree on the placement of run r4
+     - 343
+     - 378
+     - 400
 
 A trunk from the pin to the centre of the registers, on M6 and M7 at double width and spacing through three ``BUFx24`` buffers, was laid out with the same balanced tree below it.
 The tree builder still needed as many levels below the trunk, so the trunk only added its own delay, and it is not used.
@@ -739,7 +748,7 @@ The two clocks are asynchronous, and only the request, acknowledge and held data
 
 Clock gating is used throughout.
 Each gate is a ``kudu_clock_gate`` whose ``test_enable`` is ``scan_en``.
-In run r3, 26,293 of the 28,075 registers (93.7%) are clocked through a gate, from 79.6% in the ordering unit to 99.1% in each lane (``make clock-report``).
+In runs r3 and r4, 26,293 of the 28,075 registers (93.7%) are clocked through a gate, from 79.6% in the ordering unit to 99.1% in each lane (``make clock-report``).
 
 Power grid
 ==========
@@ -749,6 +758,8 @@ M5 and M6 straps cross the M4 supply pins of the macros.
 An M8 and M9 mesh covers the whole die, and its M9 straps are the supply pins of the block.
 M7 straps join M6 to the mesh at the mesh's pitch of 10.8 um.
 Over the macros, M5 straps at a pitch of 1.08 um reach every M4 supply pin, because a register file that met a single pair of core straps had the worst drop of the die (8.4% in run r1).
+The core's M5 straps stop 0.54 um from each macro, inside the rows' halo of 1.08 um, so that they reach the rail of the row next to each macro row.
+Stopped at the rows' halo, they missed the VDD rail of the top row of the south band, which was fed along its M1 and M2 rails from up to 22 um away, and the clock buffers on it had the worst drop of run r3 (3.59%).
 
 .. list-table::
    :header-rows: 1
