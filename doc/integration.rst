@@ -9,7 +9,7 @@ Views
 =====
 
 ``make views`` writes the views of the routed design into ``build/kudu_dde/views``, and ``make signoff`` calls it.
-The views of release 1.0 come from run r3.
+The views come from run r4.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Run r3 draws 389 mW on the bench's workload at TT, as the sign-off's power report splits it:
+Run r4 draws 391 mW on the bench's workload at TT, as the sign-off's power report splits it:
 
 .. list-table::
    :header-rows: 1
@@ -76,13 +76,13 @@ Run r3 draws 389 mW on the bench's workload at TT, as the sign-off's power repor
    * - Macros, full-load figures added by the sign-off (32 x 5 mW and 2 x 2 mW, assumed)
      - 164.0
    * - Macros, their Liberty power
-     - 151.3
+     - 151.4
    * - Clock tree and clock gates
-     - 15.1
+     - 14.6
    * - Registers
-     - 22.3
+     - 22.2
    * - Combinational logic
-     - 36.0
+     - 38.4
 
 The macro views are typical only, so both macro rows are estimates, and glitch power is left out.
 
@@ -131,19 +131,19 @@ The testbench's ``latency`` run directs a lone chunk to both and prints the figu
    * - Buffer read, bank 0, RTL
      - 9
      - 6
-     - r3, testbench in Verilator
+     - r4, testbench in Verilator
    * - Buffer read, bank 0, routed netlist
      - 9
      - 6
-     - r3, sign-off gate simulation
+     - r4, sign-off gate simulation
    * - Table probe, bank 7, RTL
      - 9
      - 6
-     - r3, testbench in Verilator
+     - r4, testbench in Verilator
    * - Table probe, bank 7, routed netlist
      - 9
      - 6
-     - r3, sign-off gate simulation
+     - r4, sign-off gate simulation
 
 The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
 
