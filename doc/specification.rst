@@ -890,8 +890,8 @@ The self-checking testbench is written from this specification and the interface
      - No lane finishes a chunk while its last probe waits, so the held-result branch of ``kudu_lane`` cannot be reached: ``result_ready`` of the ordering unit is proved high from the second cycle after reset, and under it k-induction on four lanes and the table proves the branch dead (``make -f tests/formal/formal.mk proof-probe``).
    * - ``proof-writeback`` (formal)
      - No read of a table bank goes ahead of the write-back of the miss before it, and every miss writes its tag, its reference as given in the result, and age 1 into the probed bucket. k-induction in sby (smtbmc with yices) on the table with four free lanes, a free ``result_ready`` and a clear that may end after any number of cycles (``make -f tests/formal/formal.mk proof-writeback``, 24 s). A copy of the table that lets a bank be granted in the cycle its result is taken fails it at the first such grant.
-   * - ``bench-lanes`` (outside the sign-off)
-     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). At three lanes the lanes run in step and the descriptors repeat every 12 chunks (1,024 cycles), so the rate is taken over 60 and 24 chunks instead of 64 and 32.
+   * - ``bench-lanes`` (outside the sign-off's run list)
+     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). At three lanes the lanes run in step and the descriptors repeat every 12 chunks (1,024 cycles), so the rate is taken over 60 and 24 chunks instead of 64 and 32. ``make signoff`` runs it.
    * - ``counters`` (long)
      - ``PARTIAL_COUNT`` and the other counters read at 65,535, 65,536 and 65,537 partial commits, across the carry between the 16-bit halves of a counter (1.05 million cycles, 19.7 s in Verilator). It is listed in ``tb/runs_long.txt`` outside the sign-off's run list, and ``make signoff`` runs it.
 
