@@ -81,5 +81,15 @@ compares against.
      - 0
      - 20,875
      - 478.8 x 239.2
+   * - r5_release
+     - ecf866a
+     - clean checkout, ``make signoff``, whole sign-off under the release bars, r4's layout byte for byte
+     - +17.2
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 20,875
+     - 478.8 x 239.2
 
 The trials of r3 (T, F and V1 to V3) are in its record. They were routed and repaired but not signed off.
