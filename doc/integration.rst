@@ -9,7 +9,9 @@ Views
 =====
 
 ``make views`` writes the views of the routed design into ``build/kudu_dde/views``, and ``make signoff`` calls it.
-The views come from run r4.
+The views of release 1.0 come from run r5, the clean-checkout release run of commit ecf866a
+(``make signoff RUN_NAME=r5 SIGNOFF_FLAGS=--release``). Its routed design equals that of run r4 byte for byte, so the
+figures below from r4 hold for it.
 
 .. list-table::
    :header-rows: 1
