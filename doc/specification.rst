@@ -695,60 +695,99 @@ SLVT is used only where repair needs it, up to 25% of cells.
 Clocks
 ======
 
-``clk`` enters at the south end of the west edge.
-The tree builder builds one balanced tree from the pin, with the clock gates of the units and register groups as its branches.
-The port registers along the south band get a separate branch with at most one gating level, balanced within 30 ps among themselves, and the gates of that branch are moved to taps of the tree that put the port registers near the mean arrival.
+``clk`` enters at the south end of the west edge, and ``ring_clk`` at the north end.
+Every register of ``clk`` sees the same three parts: the buffer at the pin, the levels of one balanced tree, and a leaf driver next to the register.
+The leaf driver is a clock gate for 26,293 of the 28,075 registers and a tree buffer for the 1,782 ungated ones.
+
+Clock gates
+-----------
+
+Synthesis gives one clock gate to each enable, however many registers it has.
+The netlist has 841 gates: 688 clock eight registers or fewer, and 133 clock 64 to 582 registers that lie up to 400 um apart (the ingress FIFO, egress store and lane entry gates).
+Such a gate used to drive a sub-tree of its own, three levels deep, placed high in the tree and built apart from the others, so two registers on one short path were often at different depths below different gates.
+
+Before the tree is built, the layout splits each gate whose registers number more than 24, or lie more than 30 um apart (width plus height of their box), into copies, one for each cluster of its registers.
+The clusters are found by halving the registers along the longer side of their box until each part has at most 24 registers within 30 um.
+Each copy takes the gate's enable and test enable, drives its own cluster, and is placed at the middle of the cluster.
+The copies are a layout change, so the synthesized netlist stays as frozen, and ``make equiv-final`` proves the routed netlist equal to the RTL.
+
+Each gate is then given the size ``ICGx5``, which drives a cluster within the 60 ps clock slew at SS.
+The library's large gates (``ICGx*DC``) are barred from the clock tree stage on, because their enable setup at SS is 58 to 140 ps, against 39 to 81 ps for ``ICGx5``.
+
+The 1,476 registers behind two gates in series, where synthesis gated a group inside a group that the RTL gates, see one more stage than the others.
+
+Tree
+----
+
+The tree builder builds one tree from the pin to the clock pins of the gates and the ungated registers, and it balances the branches through gates against the rest, counting each gate as a stage.
+Where a cluster is more load than its gate drives within the slew limit, the builder adds one buffer below the gate.
+Leaf clusters of ungated registers hold at most 32 registers.
+
+The nets of the tree that feed only tree buffers carry the clock across the die, where the wire takes most of each level's delay.
+About 60 such nets are routed on M6 and M7 at double width and spacing, which have about 6 ohm/um, against 19 ohm/um on M5, the layer on which the tree builder estimates clock wires.
+
+Insertion delay
+---------------
+
+The insertion delay at SS is budgeted at 300 ps at the latest register, which is 45% of the period.
+The latest registers lie at the east end of the die, about 720 um from the pin.
+Their path passes the pin buffer, two levels that reach the middle of the die, three levels within the east half, and the gate.
+
+.. list-table:: Latest path at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - ps
+   * - Pin buffer
+     - 37
+   * - Two levels to the middle of the die, 350 um on M6 and M7
+     - 110
+   * - Three levels within the east half, 35 ps each
+     - 105
+   * - Clock gate driving its cluster
+     - 40
+   * - Skew of the tree at the latest registers
+     - 8
+   * - Total
+     - 300
+
+The stage delays are those measured in the clock tree trials of release 1.1 (their run record).
+The tree builder chooses its own levels, and in those trials it used four or five levels within the half instead of three, which puts the latest register at 330 to 360 ps.
+The budget holds only if the builder can be brought to three.
+With 5% early and late derates, each picosecond of tree that two registers do not share costs about 0.1 ps of setup and of hold, so the budget also bounds the hold buffers.
+``make clock-report`` fails when the latest ``clk`` register arrives later than 300 ps at SS.
+
+Hold
+----
+
+Hold is repaired with the kit's hold cells (``HB1xp67`` to ``HB4xp67``) as well as buffers.
+The dont-use list bars them with every other ``xp`` size, so the layout allows them in hold repair only and bars them again after it, and synthesis keeps its own list.
+``make hold-buffers`` classes the hold cells and buffers by the paths they serve, and fails above 6,000 in all or 2,000 on register-to-register paths inside ``clk``.
+
+Port registers, SRAMs and scan
+------------------------------
+
+The port registers along the south band are clocked about 15 ps ahead of the mean arrival, so that inputs with no minimum delay hold.
+The gates over them are moved to the tree taps that give that lead.
 The other port registers of ``clk`` are the two stages of the main reset synchronizer, whose first stage takes ``rst_n``, and the last flop of each scan chain, which drives ``scan_out`` and has budgets in the functional mode too.
 The synchronizer moves to the ungated leaf whose registers arrive nearest the mean, and each chain ends on its flop clocked nearest the mean.
-
-The insertion delay at SS is budgeted at 400 ps at the latest register.
-The 27,704 registers on ``clk`` need over 1,000 leaf buffers at the 60 ps limit on clock slew at a register, with leaf clusters of at most 32 registers.
-The latest paths then pass ten cells: the buffer at the pin, five levels of the tree, the clock gate and three levels of the gated branch.
-Each stage takes 22 to 45 ps with its wire at SS, 33 ps on average, which gives about 330 ps, and the skew of the tree adds up to 40 ps at the latest registers.
-The tree builder places its upper levels from where the registers lie, so a change of placement alone moves the whole tree.
-Run r4 changed only the power grid beside the macro rows ahead of placement, which moved most cells by under 2 um, and its tree came out 33 ps longer than that of r3 with the same settings, its root 15 um from the pin.
-The budget allows for that spread.
-The plan's first budget of 250 ps counted only the wire from the pin to the farthest register.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Insertion delay of ``clk`` at SS (ps)
-     - Minimum
-     - Mean
-     - Maximum
-   * - Tree from the pin, leaf clusters of 64 (run r2)
-     - 297
-     - 322
-     - 340
-   * - Trunk to the centre, same tree below (trial T of run r3, on the netlist of r2)
-     - 364
-     - 385
-     - 410
-   * - Tree from the pin, leaf clusters of 32 (run r3)
-     - 311
-     - 345
-     - 367
-   * - The same tree on the placement of run r4
-     - 343
-     - 378
-     - 400
-
-A trunk from the pin to the centre of the registers, on M6 and M7 at double width and spacing through three ``BUFx24`` buffers, was laid out with the same balanced tree below it.
-The tree builder still needed as many levels below the trunk, so the trunk only added its own delay, and it is not used.
-The run records give the figures at FF and the hold buffers of each tree.
 
 The SRAMs need 50 ps of hold at all corners.
 Their clock pins are tapped about 60 ps ahead of their interface registers, so the tree meets that hold instead of thousands of delay buffers.
 This costs the same 60 ps on the short path from the slice-group address register into the macro, which is why that register sits in the channel of its pair.
 
-``ring_clk`` enters at the north end of the west edge and has a separate small tree for the ring node.
+In shift mode each chain is ordered by leaf net, latest arrival first, so that a chain steps from a later leaf to an earlier one and shift hold needs few delay cells.
+
+``ring_clk`` has a separate small tree for the ring node.
 The two clocks are asynchronous, and only the request, acknowledge and held data of the ring handshakes cross between them, through two-flop synchronizers.
 
 Clock gating is used throughout.
 Each gate is a ``kudu_clock_gate`` whose ``test_enable`` is ``scan_en``.
-In runs r3 and r4, 26,293 of the 28,075 registers (93.7%) are clocked through a gate, from 79.6% in the ordering unit to 99.1% in each lane (``make clock-report``).
+In the synthesized netlist, 26,293 of the 28,075 registers (93.7%) are clocked through a gate, from 79.6% in the ordering unit to 99.1% in each lane (``make clock-report``).
+
+Release 1.0 (run r4) built the tree from the pin with the gates as branches and no copies.
+Its insertion delay at SS was 343, 378 and 400 ps (least, mean, latest), and it kept 16,872 hold buffers.
 
 Power grid
 ==========
