@@ -64,11 +64,15 @@ $(eval $(call stamp,stitch,$(layout_common) flow/stitch.tcl $(FUNC_SDC) $(BUILD_
 layout_corners = flow/corners.tcl flow/procs.tcl
 $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/8_stitch.odb,FAST_LIB_FILES \
   CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_NDR SRAM_CLOCK_LEAD SRAM_CLOCK_REACH \
-  SRAM_CLOCK_TAP_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN))
-$(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN))
-$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS))
-$(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES))
-$(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(SHIFT_SDC) $(BUILD_DIR)/12_eco.odb,RCX_RULES))
+  SRAM_CLOCK_TAP_BUFFER SRAM_CLOCK_BUFFER SRAM_CLOCK_BUFFER_DELAY PORT_CLOCK_LEAD SCAN_CHAINS SCAN_BAND_HEIGHT HOLD_SLACK_MARGIN \
+  HOLD_CELLS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_SPAN CLOCK_GATE_SIZE CLOCK_GATE_DONT_USE))
+$(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN HOLD_CELLS \
+  CLOCK_GATE_DONT_USE))
+$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS CLOCK_GATE_DONT_USE))
+$(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES \
+  CLOCK_GATE_DONT_USE))
+$(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(SHIFT_SDC) $(BUILD_DIR)/12_eco.odb,RCX_RULES \
+  CLOCK_GATE_DONT_USE))
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/kudu_dde.v
@@ -204,7 +208,7 @@ signoff:
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
-	$(MAKE) clock-report bank-slack hold-buffers farthest-banks farthest-banks-fail
+	$(MAKE) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
 	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
 	$(MAKE) -f tests/formal/formal.mk proof proof-fail
 	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff

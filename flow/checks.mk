@@ -7,7 +7,18 @@ ifeq ($(TIMING_STAGE),13_final)
 timing_spef = $(BUILD_DIR)/final.spef
 endif
 
-.PHONY: clock-report bank-slack check-floorplan-bad hold-buffers farthest-banks farthest-banks-fail
+.PHONY: clock-report clock-report-fail bank-slack check-floorplan-bad hold-buffers hold-buffers-fail farthest-banks \
+  farthest-banks-fail
+
+# Limits of release 1.1: clk insertion at SS at the latest register (ps), and hold buffers in all and on
+# register-to-register paths inside clk
+CLOCK_INSERTION_LIMIT ?= 300
+HOLD_BUFFER_LIMIT ?= 6000
+HOLD_BUFFER_CLOCK_LIMIT ?= 2000
+export CLOCK_INSERTION_LIMIT HOLD_BUFFER_LIMIT HOLD_BUFFER_CLOCK_LIMIT
+
+# A check over its limit passes on only as a miss listed in signoff/pending under its own key
+listed_miss = grep -q "^$(1) " signoff/pending 2>/dev/null
 
 # Farthest buffer and table banks from the south port registers, which the latency run of the testbench must measure,
 # both in its own run list and in the sign-off's
@@ -40,10 +51,23 @@ clock-report: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	    echo "clock report: $$mode mode, $$corner corner"; \
 	    log=$(BUILD_DIR)/logs/clock_$${mode}_$$corner.log; \
 	    MODE=$$mode CORNER=$$corner TIMING_SPEF=$(timing_spef) \
-	      $(layout_run) -log $$log flow/clock_report.tcl > /dev/null 2>&1 || { tail -30 $$log; exit 1; }; \
+	      $(layout_run) -log $$log flow/clock_report.tcl > /dev/null 2>&1 || \
+	      if grep -q "over the limit" $$log && $(call listed_miss,clock_insertion); then \
+	        echo "clock report: insertion over the limit, a miss listed in signoff/pending"; \
+	      else tail -30 $$log; exit 1; fi; \
 	    cat $(BUILD_DIR)/reports/clock_$${mode}_$$corner.txt; \
 	  done; \
 	done
+
+# The insertion limit on the same layout with a limit of 100 ps, which it must fail
+clock-report-fail: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	@if MODE=func CORNER=slow TIMING_SPEF=$(timing_spef) CLOCK_INSERTION_LIMIT=100 $(layout_run) \
+	  -log $(BUILD_DIR)/logs/clock_report_fail.log flow/clock_report.tcl > /dev/null 2>&1; then \
+	  echo "clock-report-fail: the report passed a limit of 100 ps"; exit 1; \
+	fi
+	@grep -o "clk insertion of .*" $(BUILD_DIR)/logs/clock_report_fail.log | head -1
+	@echo "clock-report-fail: the report failed as it must"
 
 # Worst setup slack into and out of every bank and macro, slow corner, functional mode
 # The record names the run (RUN_NAME, such as r3) and the commit of the checkout.
@@ -70,6 +94,18 @@ check-floorplan-bad: $(BUILD_DIR)/$(BAD_COPY_STAGE).odb
 # Hold buffers of the final database by the class of path they serve
 hold-buffers: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	@mkdir -p $(BUILD_DIR)/logs
-	CORNER=slow $(layout_run) -log $(BUILD_DIR)/logs/hold_buffers.log flow/hold_buffers.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(BUILD_DIR)/logs/hold_buffers.log; exit 1; }
+	@CORNER=slow $(layout_run) -log $(BUILD_DIR)/logs/hold_buffers.log flow/hold_buffers.tcl > /dev/null 2>&1 || \
+	  if grep -q "over the limits" $(BUILD_DIR)/logs/hold_buffers.log && $(call listed_miss,hold_buffers); then \
+	    echo "hold buffers: over the limits, a miss listed in signoff/pending"; \
+	  else tail -30 $(BUILD_DIR)/logs/hold_buffers.log; exit 1; fi
 	@cat $(BUILD_DIR)/reports/hold_buffers.txt
+
+# The same count with limits of 100, which it must fail
+hold-buffers-fail: $(BUILD_DIR)/$(TIMING_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	@if CORNER=slow HOLD_BUFFER_LIMIT=100 HOLD_BUFFER_CLOCK_LIMIT=100 $(layout_run) \
+	  -log $(BUILD_DIR)/logs/hold_buffers_fail.log flow/hold_buffers.tcl > /dev/null 2>&1; then \
+	  echo "hold-buffers-fail: the count passed limits of 100"; exit 1; \
+	fi
+	@grep -o "[0-9]* hold buffers, .* are over the limits" $(BUILD_DIR)/logs/hold_buffers_fail.log | head -1
+	@echo "hold-buffers-fail: the count failed as it must"

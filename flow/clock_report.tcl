@@ -45,6 +45,7 @@ foreach clock {clk ring_clk} {
   set low [tcl::mathfunc::min {*}$times]
   set high [tcl::mathfunc::max {*}$times]
   dict set mean_of $clock [mean $times]
+  dict set latest_of $clock $high
   lappend lines [format "%-10s %9d %8.1f %8.1f %8.1f %8.1f" $clock [llength $times] $low [dict get $mean_of $clock] \
     $high [expr {$high - $low}]]
 }
@@ -253,9 +254,18 @@ foreach name [lsort [dict keys $macros]] {
 lappend lines [format "SRAM lead over %d macros: least %.1f, mean %.1f, most %.1f ps" [llength $leads] \
   [tcl::mathfunc::min {*}$leads] [mean $leads] [tcl::mathfunc::max {*}$leads]]
 
+# Hold the latest clk register to the insertion limit at the slow corner
+if {$corner eq "slow"} {
+  set latest [dict get $latest_of clk]
+  lappend lines "" [format "clk insertion at the latest register: %.1f ps, limit %s ps" $latest $::env(CLOCK_INSERTION_LIMIT)]
+}
+
 # Write the table
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/clock_${mode}_$corner.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+if {$corner eq "slow" && $latest > $::env(CLOCK_INSERTION_LIMIT)} {
+  error [format "clk insertion of %.1f ps at the latest register is over the limit of %s ps" $latest $::env(CLOCK_INSERTION_LIMIT)]
+}

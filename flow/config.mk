@@ -99,6 +99,12 @@ export CTS_MAX_SKEW = 30
 export CTS_CLUSTER_SIZE = 32
 export CTS_NDR = half
 export CTS_MAX_SLEW = 60
+# Each clock gate is split into copies at clusters of its registers, no larger than the count and span (um) given,
+# and each copy is sized as given. The large DC gates are barred from the tree stage on.
+export CLOCK_GATE_CLUSTER_SIZE = 24
+export CLOCK_GATE_CLUSTER_SPAN = 30
+export CLOCK_GATE_SIZE = ICGx5
+export CLOCK_GATE_DONT_USE = ICG*DC_ASAP7*
 # Each SRAM clock pin hangs on the tree through a small buffer at the tap and a large one at the pin. The tap may lie up
 # to the reach (um) from the pin, and the two buffers with their wire take about the delay given (ps, slow corner).
 export SRAM_CLOCK_LEAD = 60
@@ -109,6 +115,8 @@ export SRAM_CLOCK_BUFFER_DELAY = 55
 # Port registers are clocked this far ahead of the mean arrival, so that inputs with no minimum delay hold.
 export PORT_CLOCK_LEAD = 15
 export HOLD_SLACK_MARGIN = 5
+# The kit's hold cells serve hold repair only.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

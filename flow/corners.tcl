@@ -27,6 +27,16 @@ proc load_stage {name {tree_built 1} {sdc ""}} {
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use $::env(CLOCK_GATE_DONT_USE)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Repair hold with the hold cells allowed
+# The dont-use list bars them with every other xp size. They are freed for hold repair only, so that no setup repair
+# picks them.
+proc repair_hold {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::env(HOLD_CELLS)
 }

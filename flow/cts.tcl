@@ -22,6 +22,90 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off: [llength $macro_clock_pins]"
 
+# Split each clock gate into copies at clusters of its registers
+# Synthesis gives one gate to each enable, and a gate of up to 582 registers across the die took a sub-tree of its own,
+# so that registers on one short path sat at different depths below different gates. Halving a gate's registers
+# along the longer side of their box gives clusters within the size and span, and each copy drives one cluster from
+# its middle as the last stage of the tree.
+proc split_sinks {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  if {$count <= $::env(CLOCK_GATE_CLUSTER_SIZE) && [ord::dbu_to_microns [expr {$width + $height}]] <= $::env(CLOCK_GATE_CLUSTER_SPAN)} {
+    return [list $sinks]
+  }
+  set parts [expr {max(2, ($count + $::env(CLOCK_GATE_CLUSTER_SIZE) - 1) / $::env(CLOCK_GATE_CLUSTER_SIZE))}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set cut [expr {int(round($count * double($parts / 2) / $parts))}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [split_sinks $sinks]
+  if {[llength $clusters] == 1} {
+    continue
+  }
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    set xs [lmap sink $cluster {lindex $sink 1}]
+    set ys [lmap sink $cluster {lindex $sink 2}]
+    $copy setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], copies added: $copies"
+
+# Size the gates for their clusters
+foreach gate [$block getInsts] {
+  set master [[$gate getMaster] getName]
+  if {[string match ICG* $master]} {
+    set size [[ord::get_db] findMaster [regsub {^ICGx[0-9a-zA-Z]+_} $master "$::env(CLOCK_GATE_SIZE)_"]]
+    if {$size eq "NULL"} {
+      error "no $::env(CLOCK_GATE_SIZE) of the flavour of $master"
+    }
+    $gate swapMaster $size
+  }
+}
+global_connect
+
 # Build the trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr $::env(CTS_NDR)
@@ -44,6 +128,25 @@ while {[llength $frontier]} {
   }
   set frontier $next
 }
+
+# Give the upper nets of the clk tree double width and spacing
+# These nets feed tree buffers alone and carry the clock across the die, where the wire takes most of each level's
+# delay.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [dict keys $upright] {
+  set upper 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set upper 0
+    }
+  }
+  if {$upper} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "upper clk nets at double width and spacing: $trunk_nets"
 
 # Collect the clk registers with their arrivals
 set clock_pins {}
@@ -400,7 +503,7 @@ report_worst_slack -min
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -170,8 +170,15 @@ foreach class $classes {
     lappend lines "  $class: [dict get $examples $class]"
   }
 }
+lappend lines "" "limits: $::env(HOLD_BUFFER_LIMIT) in all, $::env(HOLD_BUFFER_CLOCK_LIMIT) register to register inside clk"
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/hold_buffers.txt w]
 puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
+
+# Hold the counts to their limits
+set inside [dict get $counts "register to register inside clk"]
+if {[llength $buffers] > $::env(HOLD_BUFFER_LIMIT) || $inside > $::env(HOLD_BUFFER_CLOCK_LIMIT)} {
+  error "[llength $buffers] hold buffers, $inside of them register to register inside clk, are over the limits"
+}

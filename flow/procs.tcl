@@ -11,7 +11,7 @@ proc site_size {} {
   error "site $::env(PLACE_SITE) not found"
 }
 
-# Find the register behind a port, through buffers and inverters
+# Find the register behind a port, through buffers, hold cells and inverters
 proc port_register {net input} {
   for {set depth 0} {$depth < 16} {incr depth} {
     set next NULL
@@ -24,7 +24,7 @@ proc port_register {net input} {
       if {[string match SDF* $master]} {
         return $inst
       }
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|INV|HB)} $master]} {
         set next [[$inst findITerm [expr {$input ? "Y" : "A"}]] getNet]
       }
     }
