@@ -7,6 +7,23 @@ synth = "build/kudu_dde/synth/kudu_dde.v"
 def = "build/kudu_dde/final.def"
 gds = "build/kudu_dde/final.gds"
 
+# Release 1.1 keeps the setup of release 1.0 (run r4), holds 5 ps at FF, and takes less cell area and power
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0209
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "cell_area_um2"
+max = 20874.6
+
+[[goal]]
+figure = "power_mw"
+max = 390.5
+
 # Ports that the specification gives no budget: clocks, resets, scan and mode pins
 [[timing.port]]
 name = "*"
