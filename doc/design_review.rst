@@ -189,3 +189,45 @@ Each finding below has its fix, and the run record of r3 gives the figures.
      - Run r4 kept 16,872 hold buffers, 9,504 of them on register-to-register paths inside ``clk``, which is a majority.
      - The buffers pad short paths between branches of unequal depth below the clock gates, where 5% early and late derates on both clock paths leave up to 31 ps of hold to make up at FF after common-path credit. Their number depends on the placement: the layout of r4 before the chain-end change kept 13,007, and a trial that sized only the cells of failing paths at global routing kept 16,936. The tree builder balances gated branches only coarsely, and building them one by one left them unbalanced in the trials of r3, so the count stands: 1,400 um², 6.7% of the cell area.
      - Open, the figure is in the run record of r4
+
+Review of the clock plan of release 1.1
+---------------------------------------
+
+The clock plan of release 1.1 (specification, section Clocks) was reviewed before its layout by a reviewer who had no part in it.
+The cases were worked on two trial layouts with gate clusters of 32 and of 24 registers, both routed, and the specification carries each fix.
+The record of the clock tree trials of release 1.1 gives the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 10 15
+
+   * - ID
+     - Failing case
+     - Fix, or reason for none
+     - Outcome
+     - Covered by
+   * - C1
+     - The plan budgeted 300 ps at SS from the distance to the east end of the die. Both trials missed it, at 356.4 and 372.5 ps, and their latest register sits in the middle of the south band. A balanced tree brings every register to the depth of its deepest branch, which follows from the number of leaf drivers (2,814 in the first trial), not from distance. The unshared tree of two units is also about 250 ps, so the stage budget's 20 ps of clock derate was short.
+     - The budget is restated from the level count and the measured stage delays, 370 ps midway at the latest register, and the stage budget takes 25 ps of clock derate. The target of 300 ps stays missed after three attempts.
+     - Fixed in the plan, target missed
+     - ``make clock-report``, listed miss ``clock_insertion``
+   * - C2
+     - A short path from ``g_lane[3].u_lane.probe_fingerprint_q[37]`` to ``u_table.g_lane[3].tag_q[26]``, under copies of two different gates, missed hold at FF by 16.6 ps before repair: the clock paths part at the first level and the capture side is 23.6 ps later. With gate clusters of 32, 2,192 register-to-register hold cells were kept, over the limit of 2,000.
+     - Gate clusters of 24 keep 1,348. Grouping the copies by region, so that registers near each other share the tree down to the leaf buffer, was not tried.
+     - Met, grouping open
+     - ``make hold-buffers``
+   * - C3
+     - The plan said that the 15 ps lead of the port registers holds inputs with no minimum delay. ``ingress_tdata[497]`` misses hold at FF by 48.7 ps without hold cells and by 19.4 ps with the lead, because the timer gives no common-path credit to an input delay taken at a reference pin. The lead that holds is 38 ps at SS, outside the port window of 30 ps.
+     - The plan counts about 1,700 hold cells for the ingress inputs and drops the claim. The lead stays at 15 ps, which leaves the egress outputs 9.7 ps of hold at FF.
+     - Fixed in the plan
+     - ``make hold-buffers`` (input ports), ``make clock-report`` (port window)
+   * - C4
+     - The SRAM clock lead is tree delay, 38 to 69 ps at SS but 24 to 48 ps at FF, while the macro's only view keeps 50 ps of hold. ``u_table.g_bank[2].bucket_q[217]`` into its macro misses hold at FF by 15.6 ps without a hold cell.
+     - The plan states the lead at FF and counts the remaining hold cells into the macros. A lead of 75 ps in place of 60 raised the mean lead to 74 ps but left the least at 38.8 ps at SS, and cost setup, so it is not used.
+     - Fixed in the plan, lead open
+     - ``make clock-report`` (SRAM lead), ``make hold-buffers``
+   * - C5
+     - The chains are ordered by SS arrival, and two copies of one gate that arrive 0.5 ps apart at SS swap at FF (``entry_q[495]`` to ``entry_q[57]``, -3.6 ps). The last step of each chain goes up to the flop nearest the mean, -14.9 ps on chain 15.
+     - The plan counts about 1,000 shift hold cells. Ordering each chain by tree branch from FF arrivals was not tried.
+     - Fixed in the plan, order open
+     - ``make hold-buffers`` (scan shift), ``make scan-shift``

@@ -655,10 +655,10 @@ Hold is closed at SS and FF with 10 ps of uncertainty.
      - -25
    * - OCV, 5% of a 595 ps data path
      - -30
-   * - OCV, 5% of about 200 ps unshared clock path, at launch and capture
-     - -20
+   * - OCV, 5% of about 250 ps unshared clock path, at launch and capture
+     - -25
    * - Left for logic and wire
-     - about 490
+     - about 485
 
 A 200 um flight on M5 to M7 with repeaters is budgeted at 250 ps, so each die crossing gets its own register stage.
 The SRAM read data (218 ps access) is captured in a register before any mux wider than 4:1.
@@ -711,7 +711,7 @@ The clusters are found by halving the registers along the longer side of their b
 Each copy takes the gate's enable and test enable, drives its own cluster, and is placed at the middle of the cluster.
 The copies are a layout change, so the synthesized netlist stays as frozen, and ``make equiv-final`` proves the routed netlist equal to the RTL.
 
-Each gate is then given the size ``ICGx5``, which drives a cluster within the 60 ps clock slew at SS.
+Each gate is given the size ``ICGx5`` before the tree is built, which drives a cluster within the 60 ps clock slew at SS, and the tree builder and the repairs size it down where its cluster allows.
 The library's large gates (``ICGx*DC``) are barred from the clock tree stage on, because their enable setup at SS is 58 to 140 ps, against 39 to 81 ps for ``ICGx5``.
 
 The 1,476 registers behind two gates in series, where synthesis gated a group inside a group that the RTL gates, see one more stage than the others.
@@ -729,34 +729,34 @@ About 60 such nets are routed on M6 and M7 at double width and spacing, which ha
 Insertion delay
 ---------------
 
-The insertion delay at SS is budgeted at 300 ps at the latest register, which is 45% of the period.
-The latest registers lie at the east end of the die, about 720 um from the pin.
-Their path passes the pin buffer, two levels that reach the middle of the die, three levels within the east half, and the gate.
+The tree builder balances every register to the deepest branch, so the insertion delay follows from the number of leaf drivers, not from the distance to the pin.
+The split leaves about 2,900 gates and leaf buffers on the tree, and at a fanout of about five a level they take five levels below the middle of the die.
 
-.. list-table:: Latest path at SS
+.. list-table:: Latest path at SS, late arrival (layout of commit 03fd21c)
    :header-rows: 1
    :widths: 70 30
 
    * - Stage
      - ps
    * - Pin buffer
-     - 37
-   * - Two levels to the middle of the die, 350 um on M6 and M7
-     - 110
-   * - Three levels within the east half, 35 ps each
-     - 105
+     - 35
+   * - Three levels to the middle of the die, about 250 um
+     - 115
+   * - Five levels within the half, 42 ps each
+     - 211
    * - Clock gate driving its cluster
-     - 40
-   * - Skew of the tree at the latest registers
-     - 8
-   * - Total
-     - 300
+     - 37
+   * - Total, late
+     - 397
 
-The stage delays are those measured in the clock tree trials of release 1.1 (their run record).
-The tree builder chooses its own levels, and in those trials it used four or five levels within the half instead of three, which puts the latest register at 330 to 360 ps.
-The budget holds only if the builder can be brought to three.
-With 5% early and late derates, each picosecond of tree that two registers do not share costs about 0.1 ps of setup and of hold, so the budget also bounds the hold buffers.
-``make clock-report`` fails when the latest ``clk`` register arrives later than 300 ps at SS.
+Midway between early and late arrival, as ``make clock-report`` gives it, this is 369 ps, so the tree is budgeted at 370 ps at the latest register.
+Release 1.1 set a target of 300 ps, which would need two levels fewer.
+Three attempts to reach it are in the record of the clock tree trials of release 1.1: the gates split under one balanced tree, the upper nets at double width and spacing, and fewer leaf drivers through larger leaf clusters, larger tree buffers or fewer gate copies.
+The best was 356 ps, with gate clusters of 32 registers, which keep more hold buffers than their limit.
+``make clock-report`` fails when the latest ``clk`` register arrives later than 300 ps at SS, and the miss is listed until a tree meets it.
+
+With 5% early and late derates, each picosecond of tree that two registers do not share costs about 0.1 ps of setup and of hold.
+Registers of different units part at the first levels, so each side has about 250 ps of its own tree at SS, and the derates take about 25 ps of each such path.
 
 Hold
 ----
@@ -768,16 +768,21 @@ The dont-use list bars them with every other ``xp`` size, so the layout allows t
 Port registers, SRAMs and scan
 ------------------------------
 
-The port registers along the south band are clocked about 15 ps ahead of the mean arrival, so that inputs with no minimum delay hold.
+The port registers along the south band are clocked about 15 ps ahead of the mean arrival.
 The gates over them are moved to the tree taps that give that lead.
+This does not hold the ingress inputs, which have no minimum delay: at FF that takes a lead of about 27 ps, or 38 ps at SS, outside the window of 30 ps around the mean that the sign-off allows.
+The ingress data therefore takes about 1,700 hold cells beside its input buffers, three for each bit.
 The other port registers of ``clk`` are the two stages of the main reset synchronizer, whose first stage takes ``rst_n``, and the last flop of each scan chain, which drives ``scan_out`` and has budgets in the functional mode too.
 The synchronizer moves to the ungated leaf whose registers arrive nearest the mean, and each chain ends on its flop clocked nearest the mean.
 
 The SRAMs need 50 ps of hold at all corners.
-Their clock pins are tapped about 60 ps ahead of their interface registers, so the tree meets that hold instead of thousands of delay buffers.
+Their clock pins are tapped about 60 ps ahead of their interface registers at SS, so the tree meets most of that hold instead of thousands of delay buffers.
+The lead is tree delay and shrinks to about 35 ps at FF, where the view's hold does not, so the shortest paths into the macros still take hold cells (about 800).
 This costs the same 60 ps on the short path from the slice-group address register into the macro, which is why that register sits in the channel of its pair.
 
-In shift mode each chain is ordered by leaf net, latest arrival first, so that a chain steps from a later leaf to an earlier one and shift hold needs few delay cells.
+In shift mode each chain is ordered by leaf net, latest arrival first, so that a chain steps from a later leaf to an earlier one.
+The order is taken from arrivals at SS, and copies of one gate that arrive within a few picoseconds can swap at FF, while the step to the flop nearest the mean at the end of each chain goes up the tree.
+These steps take about 1,000 hold cells.
 
 ``ring_clk`` has a separate small tree for the ring node.
 The two clocks are asynchronous, and only the request, acknowledge and held data of the ring handshakes cross between them, through two-flop synchronizers.
