@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final report image image-routed image-units early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -142,6 +142,20 @@ equiv: $(BUILD_DIR)/synth/kudu_dde.v
 equiv-final: $(BUILD_DIR)/13_final.odb
 	EQUIV_NETLIST=$(BUILD_DIR)/final.v EQUIV_WORK=equiv_final $(equiv_run) $(BUILD_DIR) $(THREADS) $(RTL_FILES)
 
+# The same proof on copies of the routed netlist with one gate copy rewired, which it must reject: the clock from
+# another gate's output, and the enable of another gate
+equiv-final-fail: $(BUILD_DIR)/13_final.odb
+	@for pin in CLK ENA; do \
+	  python3 scripts/break_gate_copy.py $(BUILD_DIR)/final.v $(BUILD_DIR)/final_bad_$$pin.v --pin $$pin; \
+	  if EQUIV_NETLIST=$(BUILD_DIR)/final_bad_$$pin.v EQUIV_WORK=equiv_final_bad_$$pin $(equiv_run) $(BUILD_DIR) $(THREADS) \
+	    $(RTL_FILES) > $(logs)/equiv_final_bad_$$pin.log 2>&1; then \
+	    echo "equiv-final-fail: the proof passed a netlist with the $$pin of a gate copy rewired"; exit 1; \
+	  fi; \
+	  grep -h "gate copies: .* faults\|Verdict" $(logs)/equiv_final_bad_$$pin.log $(BUILD_DIR)/equiv_final_bad_$$pin/run.log \
+	    2>/dev/null | cut -c1-160; \
+	done
+	@echo "equiv-final-fail: the proof failed on both as it must"
+
 # Timing, congestion and flavour report of the placed design
 report: $(BUILD_DIR)/7_resize.odb
 	$(layout_run) -log $(logs)/report.log flow/report.tcl > /dev/null 2>&1 || { tail -30 $(logs)/report.log; exit 1; }
@@ -207,7 +221,7 @@ signoff:
 	$(MAKE) gds image-routed image-units views
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
-	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final
+	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final equiv-final-fail
 	$(MAKE) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
 	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
 	$(MAKE) -f tests/formal/formal.mk proof proof-fail
