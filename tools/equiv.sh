@@ -44,6 +44,14 @@ else
 fi
 cp -r "$build_dir/synth/hints" "$work/in/hints"
 
+# Fold the layout's clock gate copies onto their gates
+# The checker finds no relation between the registers once a gate has copies, so each copy is checked to take its
+# gate's clock and test enable, its registers are clocked from its gate, and both enables are compared at a port
+# that the reference holds at zero.
+if [ -n "${EQUIV_NETLIST:-}" ]; then
+  python3 "$(dirname "$0")/../scripts/fold_gate_copies.py" "$work/in/netlist.v" "$work/in/ref.v"
+fi
+
 # Write the job
 # The layout's netlist has scan flops and tap cells: scan is held off, and the taps, which have no pins, are dropped.
 # With two clocks the pulse rule cannot hold, so it is off and crossings are left to sign-off.
