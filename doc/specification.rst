@@ -709,7 +709,7 @@ Such a gate used to drive a sub-tree of its own, three levels deep, placed high 
 Before the tree is built, the layout splits each gate whose registers number more than 24, or lie more than 30 um apart (width plus height of their box), into copies, one for each cluster of its registers.
 The clusters are found by halving the registers along the longer side of their box until each part has at most 24 registers within 30 um.
 Each copy takes the gate's enable and test enable, drives its own cluster, and is placed at the middle of the cluster.
-The copies are a layout change, so the synthesized netlist stays as frozen, and ``make equiv-final`` proves the routed netlist equal to the RTL.
+The copies are a layout change, so the synthesized netlist stays as frozen. ``make equiv-final`` checks that each copy takes its gate's clock and test enable, folds it onto its gate, and proves the routed netlist equal to the RTL with each copy's enable compared to its gate's.
 
 Each gate is given the size ``ICGx5`` before the tree is built, which drives a cluster within the 60 ps clock slew at SS, and the tree builder and the repairs size it down where its cluster allows.
 The library's large gates (``ICGx*DC``) are barred from the clock tree stage on, because their enable setup at SS is 58 to 140 ps, against 39 to 81 ps for ``ICGx5``.
