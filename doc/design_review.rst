@@ -188,7 +188,7 @@ Each finding below has its fix, and the run record of r3 gives the figures.
    * - F16
      - Run r4 kept 16,872 hold buffers, 9,504 of them on register-to-register paths inside ``clk``, which is a majority.
      - The buffers pad short paths between branches of unequal depth below the clock gates, where 5% early and late derates on both clock paths leave up to 31 ps of hold to make up at FF after common-path credit. Their number depends on the placement: the layout of r4 before the chain-end change kept 13,007, and a trial that sized only the cells of failing paths at global routing kept 16,936. The tree builder balances gated branches only coarsely, and building them one by one left them unbalanced in the trials of r3, so the count stands: 1,400 um², 6.7% of the cell area.
-     - Open, the figure is in the run record of r4
+     - Fixed in run r6: 5,058 hold buffers, 1,348 of them register to register inside ``clk``, with the gates split at their registers and the kit's hold cells (review rows C1 to C5)
 
 Review of the clock plan of release 1.1
 ---------------------------------------
