@@ -70,7 +70,7 @@ $(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD
   CLOCK_GATE_DONT_USE))
 $(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS CLOCK_GATE_DONT_USE))
 $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(FUNC_SDC) $(BUILD_DIR)/11_route.odb,RCX_RULES \
-  CLOCK_GATE_DONT_USE))
+  CLOCK_GATE_DONT_USE GATE_ENABLE_SLACK))
 $(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(SHIFT_SDC) $(BUILD_DIR)/12_eco.odb,RCX_RULES \
   CLOCK_GATE_DONT_USE))
 

@@ -105,6 +105,8 @@ export CLOCK_GATE_CLUSTER_SIZE = 24
 export CLOCK_GATE_CLUSTER_SPAN = 30
 export CLOCK_GATE_SIZE = ICGx5
 export CLOCK_GATE_DONT_USE = ICG*DC_ASAP7*
+# On the routed design, clock gates whose enable has less setup slack at SS than this (ps) take SLVT.
+export GATE_ENABLE_SLACK = 40
 # Each SRAM clock pin hangs on the tree through a small buffer at the tap and a large one at the pin. The tap may lie up
 # to the reach (um) from the pin, and the two buffers with their wire take about the delay given (ps, slow corner).
 export SRAM_CLOCK_LEAD = 60

@@ -24,22 +24,73 @@ puts "SRAM clock pins taken off: [llength $macro_clock_pins]"
 
 # Split each clock gate into copies at clusters of its registers
 # Synthesis gives one gate to each enable, and a gate of up to 582 registers across the die took a sub-tree of its own,
-# so that registers on one short path sat at different depths below different gates. Halving a gate's registers
-# along the longer side of their box gives clusters within the size and span, and each copy drives one cluster from
-# its middle as the last stage of the tree.
-proc split_sinks {sinks} {
+# so that registers on one short path sat at different depths below different gates. Each copy drives one cluster of
+# at most CLOCK_GATE_CLUSTER_SIZE registers within CLOCK_GATE_CLUSTER_SPAN (width plus height) from its middle, as the
+# last stage of the tree. A set that is too large is cut along the longer side of its box at the widest gap between
+# registers, among the cuts that need no more clusters than halving by count, so that the cuts follow the groups in
+# which placement left the registers. Clusters of one gate are then merged, closest pair first, while the merged
+# cluster stays within both limits. Each copy loads the tree with a 2.3 fF clock pin and a latch that switches every
+# cycle, so fewer copies at the same limits take clock power off.
+proc cluster_box {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $sinks]
-  if {$count <= $::env(CLOCK_GATE_CLUSTER_SIZE) && [ord::dbu_to_microns [expr {$width + $height}]] <= $::env(CLOCK_GATE_CLUSTER_SPAN)} {
+  list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc cluster_fits {sinks} {
+  lassign [cluster_box $sinks] width height
+  expr {[llength $sinks] <= $::env(CLOCK_GATE_CLUSTER_SIZE)
+    && [ord::dbu_to_microns [expr {$width + $height}]] <= $::env(CLOCK_GATE_CLUSTER_SPAN)}
+}
+
+proc split_sinks {sinks} {
+  if {[cluster_fits $sinks]} {
     return [list $sinks]
   }
-  set parts [expr {max(2, ($count + $::env(CLOCK_GATE_CLUSTER_SIZE) - 1) / $::env(CLOCK_GATE_CLUSTER_SIZE))}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set cut [expr {int(round($count * double($parts / 2) / $parts))}]
+  lassign [cluster_box $sinks] width height
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set count [llength $sinks]
+  set size $::env(CLOCK_GATE_CLUSTER_SIZE)
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set cut 0
+  set widest -1
+  for {set index 1} {$index < $count} {incr index} {
+    if {($index + $size - 1) / $size + ($count - $index + $size - 1) / $size > $parts} {
+      continue
+    }
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
   return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]]] [split_sinks [lrange $sorted $cut end]]]
+}
+
+proc merge_clusters {clusters} {
+  while {1} {
+    set best {}
+    set count [llength $clusters]
+    for {set i 0} {$i < $count} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set merged [concat [lindex $clusters $i] [lindex $clusters $j]]
+        if {![cluster_fits $merged]} {
+          continue
+        }
+        lassign [cluster_box $merged] width height
+        if {$best eq {} || $width + $height < [lindex $best 0]} {
+          set best [list [expr {$width + $height}] $i $j]
+        }
+      }
+    }
+    if {$best eq {}} {
+      return $clusters
+    }
+    lassign $best span i j
+    set clusters [lreplace [lreplace $clusters $j $j] $i $i [concat [lindex $clusters $i] [lindex $clusters $j]]]
+  }
 }
 
 set gates {}
@@ -58,7 +109,7 @@ foreach gate $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set clusters [split_sinks $sinks]
+  set clusters [merge_clusters [split_sinks $sinks]]
   if {[llength $clusters] == 1} {
     continue
   }

@@ -7,9 +7,30 @@ set report_dir $build_dir/reports
 
 # Time the routed design on extracted parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/11_route.spef
+read_spef $build_dir/11_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Give the clock gates whose enable is near its setup limit the SLVT flavour of their size
+# A gate's enable is timed to the clock at the gate, a stage ahead of its registers', and sets up in 45 to 55 ps at SS
+# in LVT against 35 to 48 ps in SLVT. The flavours share their footprint and pins, so the routes stay as they are.
+# The repair does not change the flavour of clock gates.
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)L$} $master -> stem]} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack < $::env(GATE_ENABLE_SLACK)} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+    incr swapped
+  }
+}
+puts "clock gates given SLVT for their enable setup: $swapped"
+report_worst_slack -max
 
 # Repair what extraction shows, reroute and extract again
 source $::env(ROUTED_REPAIR_TCL)
