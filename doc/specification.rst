@@ -707,11 +707,15 @@ The netlist has 841 gates: 688 clock eight registers or fewer, and 133 clock 64 
 Such a gate used to drive a sub-tree of its own, three levels deep, placed high in the tree and built apart from the others, so two registers on one short path were often at different depths below different gates.
 
 Before the tree is built, the layout splits each gate whose registers number more than 24, or lie more than 30 um apart (width plus height of their box), into copies, one for each cluster of its registers.
-The clusters are found by halving the registers along the longer side of their box until each part has at most 24 registers within 30 um.
+A set of registers that is over either limit is cut along the longer side of its box at the widest gap between two registers, among the cuts that need no more clusters than halving by count, so that the cuts follow the groups in which placement left the registers.
+The clusters of one gate are then merged, the pair with the smallest merged box first, while the merged cluster stays within both limits.
+Each copy loads the tree with a 2.3 fF clock pin and a latch that switches every cycle, about 2.7 uW at TT, so the split makes as few copies as the limits allow: 1,234 copies on the 841 gates, where halving alone made 2,000.
 Each copy takes the gate's enable and test enable, drives its own cluster, and is placed at the middle of the cluster.
 The copies are a layout change, so the synthesized netlist stays as frozen. ``make equiv-final`` checks that each copy takes its gate's clock and test enable, folds it onto its gate, and proves the routed netlist equal to the RTL with each copy's enable compared to its gate's.
 
 Each gate is given the size ``ICGx5`` before the tree is built, which drives a cluster within the 60 ps clock slew at SS, and the tree builder and the repairs size it down where its cluster allows.
+A gate's enable is timed to the clock at the gate, one stage ahead of its registers, and the enables of the egress store gates, which come from ``egress_tready``, are the block's tightest setup paths.
+On the routed design, each LVT gate whose enable has less than 40 ps of setup slack at SS takes the SLVT flavour of its size, which sets up about 10 ps sooner and has the same footprint and pins, so no route changes; the repairs do not change the flavour of clock gates.
 The library's large gates (``ICGx*DC``) are barred from the clock tree stage on, because their enable setup at SS is 58 to 140 ps, against 39 to 81 ps for ``ICGx5``.
 
 The 1,476 registers behind two gates in series, where synthesis gated a group inside a group that the RTL gates, see one more stage than the others.
@@ -730,7 +734,7 @@ Insertion delay
 ---------------
 
 The tree builder balances every register to the deepest branch, so the insertion delay follows from the number of leaf drivers, not from the distance to the pin.
-The split leaves about 2,900 gates and leaf buffers on the tree, and at a fanout of about five a level they take five levels below the middle of the die.
+The split leaves about 2,400 gates and leaf buffers on the tree (about 3,300 with halving alone), and at a fanout of about five a level they take five levels below the middle of the die.
 
 .. list-table:: Latest path at SS, late arrival (layout of commit 03fd21c)
    :header-rows: 1
