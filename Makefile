@@ -229,8 +229,8 @@ signoff:
 
 CI_LAYOUT_CHECKS = structure
 
-# Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars and
-# compares the figures with that record, so a release needs a recorded run of the same layout first.
+# Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars, among
+# them that the main figures lie within 2% of that record. Both together record the released layout in the same run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
