@@ -93,6 +93,105 @@ Marking the gates as leaves of the tree, so that the builder adds nothing below 
 ps of slew at a register, and was dropped. On H4, clocking the SRAMs 75 ps ahead in place of 60 raised their mean lead
 from 57 to 74 ps at SS but left the least at 38.8 ps, and cost 6 ps of setup.
 
+Power attempts after run r6
+---------------------------
+
+Run r6 missed the power goal by 1.35 mW (391.85 mW against 390.5 mW at TT on the workload). Its per-instance power
+beside release 1.0's (the sign-off's ``power/instances.tsv`` of runs r5 and r6) shows where it went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Cells
+     - r5 (mW)
+     - r6 (mW)
+   * - Clock gates (841 in r5, 59 of them DC; 2,841 in r6)
+     - 1.1
+     - 5.5
+   * - Hold buffers and hold cells
+     - 6.0
+     - 0.7
+   * - Tree buffers
+     - 11.7
+     - 12.5
+
+Every gate, whatever its size, has a 2.3 fF clock pin on an ungated leaf net and a latch that switches every cycle,
+about 1.1 uW of internal power and 1.7 uW on the leaf net at TT. The 2,000 copies cost about 5.4 mW, so the attempt
+that follows from the cause is fewer copies within the same limits. Halving by count left 450 clusters of one or two
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 16 12 12
+
+   * - Trial
+     - Change on the layout of commit 03fd21c (G)
+     - Insertion (ps)
+     - Hold cells, all / register to register
+     - Setup (ps)
+     - Power (mW)
+   * - pw1
+     - double width only on the first three levels of the tree
+     - 372.1
+     - 5,273 / 1,288
+     - +26.4
+     - 392.0
+   * - k1
+     - clusters cut at the widest gap and merged within 24 registers and 30 um: 2,075 gates in place of 2,841
+     - 365.4
+     - 5,098 / 1,340
+     - +18.4
+     - 388.8
+   * - k2
+     - k1 with a span of 40 um (1,912 gates)
+     - 393.8
+     - 6,372 / 2,050
+     - +25.4
+     - not run
+   * - k3
+     - k1 with clusters of 32 (1,931 gates)
+     - 383.1
+     - 5,912 / 1,677
+     - +17.3
+     - not run
+   * - k4
+     - k1 with the gates in SLVT before the tree
+     - 379.2
+     - 6,928 / 2,197
+     - +20.5
+     - not run
+   * - k5
+     - G with the gates in SLVT before the tree
+     - 381.9
+     - 5,859 / 1,400
+     - +27.1
+     - not run
+   * - k6
+     - halving by count, then the merge (2,207 gates)
+     - 371.0
+     - 6,034 / 1,601
+     - -9.9
+     - not run
+   * - k7
+     - k1, and on the routed design the LVT gates whose enable has under 40 ps of setup slack in SLVT
+     - 365.3
+     - 5,269 / 1,340
+     - +25.8
+     - see run r7
+
+Insertion, hold cells and setup are the flow's (``make clock-report``, ``make hold-buffers``, the routed repair's
+last report); power is the sign-off's power check alone (``signoff run --only power``) on the trial's build.
+
+k1 took 3.0 mW off, but its setup fell to +18.4 ps. The worst paths of every trial run from ``egress_tready`` (270 ps
+of input delay) through about 200 ps of fanout buffers to the enables of the egress store gates' copies. A gate's
+enable is timed to the clock at the gate, a stage ahead of its registers, and where the tree builder added a buffer
+below a copy, two stages ahead; its setup time in LVT is 45 to 55 ps at SS. Which copies get a buffer moves with the
+clusters, so the trials spread over 10 ps on these paths. Gates made SLVT before the tree (k4, k5) came back LVT from
+the tree stage's sizing and moved the tree, so k7 swaps the flavour on the routed design, where the footprint and
+pins are the same and no route changes: 25 gates, +7.4 ps on the same routes. The flow's result of k7 is the layout
+of commit c77646e; the same stage run at 4 and at 8 threads wrote the same DEF.
+
 Insertion target
 ----------------
 
