@@ -229,8 +229,9 @@ signoff:
 
 CI_LAYOUT_CHECKS = structure
 
-# Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars, among
-# them that the main figures lie within 2% of that record. Both together record the released layout in the same run.
+# Options of the whole sign-off run: --record renews runs/signoff.csv, and --release applies the release bars and
+# compares the figures with that record. The sign-off takes only one of the two in a run, so a release needs a recorded
+# run of the same layout first.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 
