@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units early check-floorplan ci signoff clean FORCE
+.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units image-clock early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -185,6 +185,20 @@ image-units: $(BUILD_DIR)/kudu_dde_units.png
 $(BUILD_DIR)/kudu_dde_units.png: $(BUILD_DIR)/13_final.odb scripts/unit_picture.py
 	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD_DIR)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --units $(IMAGE_UNITS) --width 800 --out $@
+
+# Picture of the routed design's clk registers, coloured by their arrival at SS in func mode (midway between early and
+# late), with the clock gates in red and the macros in grey
+CLOCK_PICTURE_LOW ?= 320
+CLOCK_PICTURE_HIGH ?= 400
+image-clock: $(BUILD_DIR)/kudu_dde_clock.png
+$(BUILD_DIR)/kudu_dde_clock.png: $(BUILD_DIR)/13_final.odb flow/clock_picture.tcl scripts/clock_picture.py
+	@mkdir -p $(BUILD_DIR)/reports
+	MODE=func CORNER=slow TIMING_STAGE=13_final TIMING_SPEF=$(BUILD_DIR)/final.spef \
+	  CLOCK_TABLE=$(BUILD_DIR)/reports/clock_picture.txt $(layout_run) -log $(logs)/clock_picture.log \
+	  flow/clock_picture.tcl > /dev/null 2>&1 || { tail -20 $(logs)/clock_picture.log; exit 1; }
+	$(PYTHON_EXE) scripts/clock_picture.py --def $(BUILD_DIR)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --table $(BUILD_DIR)/reports/clock_picture.txt --low $(CLOCK_PICTURE_LOW) --high $(CLOCK_PICTURE_HIGH) \
+	  --width 800 --out $@
 
 # Floorplan and scan targets, on the routed design
 # Given the pin table of the abstract (PIN_TABLE), it is held to the frozen order too.

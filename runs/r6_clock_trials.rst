@@ -192,6 +192,57 @@ the tree stage's sizing and moved the tree, so k7 swaps the flavour on the route
 pins are the same and no route changes: 25 gates, +7.4 ps on the same routes. The flow's result of k7 is the layout
 of commit c77646e; the same stage run at 4 and at 8 threads wrote the same DEF.
 
+Pictures
+--------
+
+``make image-clock`` draws the routed design's ``clk`` registers coloured by their arrival at SS in func mode
+(midway between early and late), in 10 ps steps from dark violet (below 320 ps) to yellow (400 ps and later), with
+the clock gates in red and the macros in grey (``flow/clock_picture.tcl`` and ``scripts/clock_picture.py``). The two
+pictures below were made by it, with ``BUILD_DIR`` set to the build of release 1.0 (run r5, commit ecf866a) and to
+that of run r7 (commit 4eae92a), and are committed as generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 10 10 10 10 10
+
+   * - Registers by arrival (ps)
+     - 320-330
+     - 330-340
+     - 340-350
+     - 350-360
+     - 360-370
+     - 370-380
+     - 380-390
+     - 390 and later
+   * - Release 1.0 (r5)
+     - 0
+     - 0
+     - 51
+     - 49
+     - 2,672
+     - 14,821
+     - 9,144
+     - 967
+   * - r7
+     - 174
+     - 5,539
+     - 15,496
+     - 6,379
+     - 116
+     - 0
+     - 0
+     - 0
+
+Release 1.0 (r5), 841 gates:
+
+.. image:: ../doc/images/kudu_dde_clock_r5.png
+   :width: 600
+
+Run r7, 2,075 gates at their clusters:
+
+.. image:: ../doc/images/kudu_dde_clock_r7.png
+   :width: 600
+
 Insertion target
 ----------------
 
