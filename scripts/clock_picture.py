@@ -6,7 +6,7 @@ import argparse
 import klayout.db as db
 import klayout.lay as lay
 
-from unit_picture import read_def, read_sizes
+from unit_picture import read_def, read_sizes, save_picture
 
 # Dark violet for the earliest bin to yellow for the latest
 BIN_COLOURS = [0x440154, 0x482878, 0x3E4989, 0x31688E, 0x26828E, 0x1F9E89, 0x35B779, 0x6DCD59, 0xB4DE2C, 0xFDE725]
@@ -84,32 +84,12 @@ def main():
         print(f"clock picture: {edges[number - 1]:.0f} to {edges[number]:.0f} ps: {counts[number]}")
     print(f"clock picture: {edges[-1]:.0f} ps and later: {counts[-1]}")
 
-    view.cellview(index).cell = top
-    view.add_missing_layers()
-    iterator = view.begin_layers()
-    while not iterator.at_end():
-        properties = iterator.current()
-        iterator.next()
-        layer = properties.source_layer
+    def colour_of(layer):
         if 1 <= layer <= len(BIN_COLOURS):
-            colour = BIN_COLOURS[layer - 1]
-        elif layer == 100:
-            colour = 0xFF0000
-        elif layer == 101:
-            colour = 0xC8C8C8
-        else:
-            colour = 0x000000
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 0 if layer != 103 else 1
-        properties.transparent = False
-        properties.width = 0
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.out, args.width, height)
+            return BIN_COLOURS[layer - 1]
+        return {100: 0xFF0000, 101: 0xC8C8C8}.get(layer, 0x000000)
+
+    save_picture(view, index, top, colour_of, die, args.width, args.out)
     print(f"clock picture: {args.out}")
 
 

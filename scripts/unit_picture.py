@@ -47,6 +47,30 @@ def read_def(path):
     return die, components, pins
 
 
+def save_picture(view, index, top, colour_of, die, width, out):
+    """Fill each layer of the view with the colour that colour_of gives its number (layer 103 is the die's outline,
+    drawn hatched) and save the picture at the given width, with the die's aspect ratio"""
+    view.cellview(index).cell = top
+    view.add_missing_layers()
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        properties = iterator.current()
+        iterator.next()
+        layer = properties.source_layer
+        colour = colour_of(layer)
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0 if layer != 103 else 1
+        properties.transparent = False
+        properties.width = 0
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(out, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -99,34 +123,12 @@ def main():
         print(f"unit picture: {unit} {count} cells")
 
     # Colour the layers and draw the picture
-    view.cellview(index).cell = top
-    view.add_missing_layers()
-    iterator = view.begin_layers()
-    while not iterator.at_end():
-        properties = iterator.current()
-        iterator.next()
-        layer = properties.source_layer
+    def colour_of(layer):
         if 1 <= layer <= len(args.units):
-            colour = UNIT_COLOURS[(layer - 1) % len(UNIT_COLOURS)]
-        elif layer == 100:
-            colour = 0xA0A0A0
-        elif layer == 101:
-            colour = 0x404040
-        elif layer == 102:
-            colour = 0xFF0000
-        else:
-            colour = 0x000000
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 0 if layer != 103 else 1
-        properties.transparent = False
-        properties.width = 0
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
-    view.save_image(args.out, args.width, height)
+            return UNIT_COLOURS[(layer - 1) % len(UNIT_COLOURS)]
+        return {100: 0xA0A0A0, 101: 0x404040, 102: 0xFF0000}.get(layer, 0x000000)
+
+    save_picture(view, index, top, colour_of, die, args.width, args.out)
     print(f"unit picture: {args.out}")
 
 
