@@ -189,6 +189,14 @@ Each finding below has its fix, and the run record of r3 gives the figures.
      - Run r4 kept 16,872 hold buffers, 9,504 of them on register-to-register paths inside ``clk``, which is a majority.
      - The buffers pad short paths between branches of unequal depth below the clock gates, where 5% early and late derates on both clock paths leave up to 31 ps of hold to make up at FF after common-path credit. Their number depends on the placement: the layout of r4 before the chain-end change kept 13,007, and a trial that sized only the cells of failing paths at global routing kept 16,936. The tree builder balances gated branches only coarsely, and building them one by one left them unbalanced in the trials of r3, so the count stands: 1,400 um², 6.7% of the cell area.
      - Fixed in run r6: 5,058 hold buffers, 1,348 of them register to register inside ``clk``, with the gates split at their registers and the kit's hold cells (review rows C1 to C5)
+   * - F17
+     - Run r6 drew 391.9 mW at TT on the workload, over release 1.0's 390.5 mW, with the clock tree at 19.7 mW against 14.6 mW.
+     - Each of the 2,841 gates on the tree puts a 2.3 fF clock pin on a leaf net and has a latch that switches every cycle, about 2.7 uW, and halving by count had left 450 clusters of one or two registers. The split now cuts a set at the widest gap between its registers and merges the clusters of a gate within the same limits of 24 registers and 30 um, which leaves 2,075 gates.
+     - Fixed in run r7: 388.9 mW, clock tree 17.9 mW
+   * - F18
+     - With the merged clusters, setup fell to +18.4 ps in the routed trial k1, below release 1.0's +20.9 ps, on the paths from ``egress_tready`` to the enables of the egress store gates' copies.
+     - A gate's enable is timed to the clock at the gate, one or two stages ahead of its registers, and sets up in 45 to 55 ps at SS in LVT. On the routed design, each LVT gate whose enable has less than 40 ps of setup slack takes the SLVT flavour of its size, which sets up about 10 ps sooner and has the same footprint and pins (25 gates).
+     - Fixed in run r7: +22.5 ps
 
 Review of the clock plan of release 1.1
 ---------------------------------------
