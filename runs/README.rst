@@ -5,7 +5,7 @@ Each run of the full-size design that decided something has a record in this fol
 (0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty, and hold is at FF. Until the clock tree is built they
 use ideal clocks, and until routing they use placement parasitics. Routed figures are the flow's own timer on
 extracted parasitics, and the records give the sign-off's figures beside them. ``signoff.csv`` holds the main
-figures of the last whole sign-off run (r7), written by ``signoff run --record``, which the sign-off's record check
+figures of the last recorded sign-off run (r7), written by ``signoff run --record``, which the sign-off's record check
 compares against.
 
 .. list-table::
@@ -106,6 +106,16 @@ compares against.
      - 4eae92a
      - clean checkout, ``make signoff`` through the own checks, then the whole sign-off recorded on its build,
        ``SIGNOFF PASS``
+     - +25.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 19,974
+     - 478.8 x 239.2
+   * - r8_release
+     - e8c6362
+     - clean checkout, ``make signoff``, whole sign-off under the release bars, r7's layout byte for byte
      - +25.8
      - 0
      - +7.3
