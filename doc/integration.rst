@@ -9,9 +9,10 @@ Views
 =====
 
 ``make views`` writes the views of the routed design into ``build/kudu_dde/views``, and ``make signoff`` calls it.
-The views of release 1.0 come from run r5, the clean-checkout release run of commit ecf866a
-(``make signoff RUN_NAME=r5 SIGNOFF_FLAGS=--release``). Its routed design equals that of run r4 byte for byte, so the
-figures below from r4 hold for it.
+The views of release 1.1 come from run r8, the clean-checkout release run of commit e8c6362
+(``make signoff RUN_NAME=r8 SIGNOFF_FLAGS=--release``), and the figures below are from r8. Its routed design,
+parasitics and netlist equal those of the recorded run r7 byte for byte. Release 1.0's views come from run r5 (commit
+ecf866a), with the figures of run r4.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Run r4 draws 391 mW on the bench's workload at TT, as the sign-off's power report splits it:
+Run r8 draws 388.9 mW on the bench's workload at TT, as the sign-off's power report splits it:
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +79,13 @@ Run r4 draws 391 mW on the bench's workload at TT, as the sign-off's power repor
    * - Macros, full-load figures added by the sign-off (32 x 5 mW and 2 x 2 mW, assumed)
      - 164.0
    * - Macros, their Liberty power
-     - 151.4
+     - 151.3
    * - Clock tree and clock gates
-     - 14.6
+     - 17.9
    * - Registers
-     - 22.2
+     - 22.3
    * - Combinational logic
-     - 38.4
+     - 33.4
 
 The macro views are typical only, so both macro rows are estimates, and glitch power is left out.
 
@@ -98,28 +99,32 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r4)
+   * - Clock arrival at the registers (run r8)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
-     - 378
-     - 269
+     - 345
+     - 246
    * - ``clk``, port registers, mean
-     - 373
-     - 269
+     - 343
+     - 246
    * - ``ring_clk``, mean
-     - 179
-     - 112
+     - 185
+     - 116
 
-The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 13.7 ps of the mean at SS.
+The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 16.2 ps of the mean at SS.
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
+
+Inside the block, the sign-off of run r8 gives a worst setup slack of +22.5 ps at SS and a worst hold slack of +5.9 ps
+at FF, over both modes. The timing models keep only the port arcs, so check hold across the block's edge in the
+parent's flat timing with ``final.v`` and ``final.spef`` as well.
 
 Latency
 =======
 
 The requirements bound two latencies at the farthest bank.
-The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (290 um) and table bank 7 (431 um) in run r4 (``make farthest-banks``).
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r8 (``make farthest-banks``).
 The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
 
 .. list-table::
@@ -133,19 +138,19 @@ The testbench's ``latency`` run directs a lone chunk to both and prints the figu
    * - Buffer read, bank 0, RTL
      - 9
      - 6
-     - r4, testbench in Verilator
+     - r8, testbench in Verilator
    * - Buffer read, bank 0, routed netlist
      - 9
      - 6
-     - r4, sign-off gate simulation
+     - r8, sign-off gate simulation
    * - Table probe, bank 7, RTL
      - 9
      - 6
-     - r4, testbench in Verilator
+     - r8, testbench in Verilator
    * - Table probe, bank 7, routed netlist
      - 9
      - 6
-     - r4, sign-off gate simulation
+     - r8, sign-off gate simulation
 
 The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
 
