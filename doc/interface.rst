@@ -540,6 +540,11 @@ Addresses that are not listed, including addresses that are not a multiple of 4,
      - RO
      - 0
      - Reset epoch, see below
+   * - 0x2C
+     - ``CONTROL``
+     - RW
+     - 0
+     - Engine control, see below (release 1.2)
 
 .. list-table:: Fields
    :header-rows: 1
@@ -572,6 +577,9 @@ Addresses that are not listed, including addresses that are not a multiple of 4,
    * - ``EPOCH``
      - [3:0]
      - reset_epoch, raised by one each time a main-domain reset ends, wrapping at 16
+   * - ``CONTROL``
+     - [0]
+     - dedup_disable, every probe result is a miss, see section Deduplication off
 
 Bits not listed read as zero and ignore writes.
 A ``STATUS`` bit is cleared by writing 1 to it.
@@ -581,11 +589,30 @@ The ring side keeps a copy that is refreshed continuously, and a read returns a 
 The main domain sends each event flag across with the copy, and the ring side sets the ``STATUS`` bit.
 ``STATUS`` bits are held on the ring side, so they survive ``rst_n`` and clear only when written with 1 or on ``ring_rst_n``.
 
-``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT`` and ``EPOCH`` live in the ring domain and are sent to the main domain.
-A write to ``COMBINE_TIMEOUT`` or ``VERIFY_TIMEOUT`` takes effect in the engine within 16 ``ring_clk`` cycles after the last byte of the packet.
+``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT``, ``EPOCH`` and ``CONTROL`` live in the ring domain and are sent to the main domain.
+A write to ``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT`` or ``CONTROL`` takes effect in the engine within 16 ``ring_clk`` cycles after the last byte of the packet.
 Until then the engine keeps using the value it holds.
 A new ``COMBINE_TIMEOUT`` applies to an open chunk from the next beat written to it.
 A chunk that is already idle keeps counting down from the value loaded at its last write, so it closes no later than that value allows.
+A read of ``CONTROL`` returns the ring side's value, which is the new one in any packet after the write, even while the engine still uses the old one.
+
+Deduplication off
+-----------------
+
+Release 1.2 adds ``CONTROL``, whose bit ``dedup_disable`` turns deduplication off while traffic goes on.
+Release 1.1 lacks the register, and address 0x2C is unknown there, so it reads as zero and ignores writes.
+
+While ``dedup_disable`` is in effect, every probe result is a miss, whatever the table holds.
+The table inserts an entry for the chunk as on any other miss, and the chunk gets a newly allocated reference and leaves as a unique chunk.
+Its descriptor is a unique one and counts in ``UNIQUE_COUNT``.
+No verify chunk is made, so the engine expects no verify response for these chunks.
+Partial chunks are not probed and do not depend on the bit.
+
+Once the bit is clear again, probes hit as before, also on the entries inserted while it was set.
+A fingerprint can then have an entry in several ways of its bucket, and a hit returns the reference in the lowest of them (specification section Hit, miss and replacement), which need not be the reference of the latest copy.
+
+With the bit set, one chunk every 64 cycles is sustained when all chunks are duplicates, as it is with the bit clear and all chunks unique.
+The traffic for which the rate holds is given in the section Throughput of the specification.
 
 Resets at the ports
 ===================
@@ -604,14 +631,14 @@ In the table below, cycle 0 is the first clock edge at which the reset pin is sa
      - From cycle 4 of ``clk`` at the latest until the reset ends, ``ingress_tready``, ``verify_tready``, ``egress_tvalid`` and ``descriptor_tvalid`` are low. Transfers in cycles 0 to 3 are lost with the rest of the state. A chunk cut off on egress gets no further beats and no descriptor.
      - Unaffected. Reads return the old counters until the copy refreshes.
    * - ``rst_n`` rises
-     - ``ingress_tready`` and ``verify_tready`` stay low until the configuration has been sent again, at most 64 ``ring_clk`` cycles later. The table is cleared in the first 256 cycles, which delays only the first probes.
+     - ``ingress_tready`` and ``verify_tready`` stay low until the configuration has been sent again, at most 64 ``ring_clk`` cycles later. The engine then holds the ``CONTROL`` value that the ring side kept through the reset. The table is cleared in the first 256 cycles, which delays only the first probes.
      - ``EPOCH`` rises by one, and the counters read as zero once the copy refreshes, at most 2 us later.
    * - ``ring_rst_n`` falls
-     - ``ingress_tready`` and ``verify_tready`` are low from cycle 4 of ``ring_clk`` at the latest, until the configuration has been sent again. Egress and descriptors continue.
+     - ``ingress_tready`` and ``verify_tready`` are low from cycle 4 of ``ring_clk`` at the latest, until the configuration has been sent again. Egress and descriptors continue, and chunks already in the engine are probed with the ``dedup_disable`` value from before the reset until that value is replaced.
      - From cycle 3 of ``ring_clk`` at the latest, ``ring_out_frame`` is low. A packet being forwarded is cut short, and the ring master must treat it as lost.
    * - ``ring_rst_n`` rises
      - ``ingress_tready`` and ``verify_tready`` rise at most 64 ``ring_clk`` cycles later.
-     - Registers hold their reset values, and the counters read as zero until the first copy arrives from the main domain.
+     - Registers hold their reset values (``CONTROL`` is 0), and the counters read as zero until the first copy arrives from the main domain.
 
 Where requests meet
 ===================
@@ -644,6 +671,45 @@ A table bank serves one probe at a time, and which lane goes first is free.
 If both carry the same fingerprint, the first misses and inserts, and the second hits that entry and becomes a verify chunk with the reference of the first.
 Egress sends the first before the second.
 If the fingerprints differ, both miss, and the second insert sees the first entry when it picks its way.
+
+A CONTROL write and probes in flight
+------------------------------------
+
+This is the behaviour of release 1.2.
+A table bank applies ``dedup_disable`` when it compares the tags of a probe, so the setting that a chunk takes depends on when it is probed.
+The engine takes the new value after the ``ring_clk`` edge that samples the last byte of the write packet, and at most 16 ``ring_clk`` cycles after that edge.
+Counted from that edge, with no other ``CONTROL`` write within 16 ``ring_clk`` cycles of it and no reset in between, each full chunk is probed as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Full chunk
+     - Setting
+   * - Its first beat was offered on egress (``egress_tvalid`` high) before the edge
+     - Old
+   * - The last beat of the sector that completed it was taken at ingress more than 16 ``ring_clk`` cycles after the edge
+     - New
+   * - Any other
+     - Either
+
+In between, the setting is chosen chunk by chunk, and the outcomes need not follow egress order.
+Only a chunk that would hit with the bit clear tells the two apart, and the kind in its egress header shows which setting it took.
+As a verify chunk it leaves the bucket unchanged.
+As a unique chunk it has a new reference and has inserted an entry, which ages the bucket and can evict a way, so your testbench must update its table from the kind it sees.
+
+A chunk whose probe hit before the bit took effect still leaves as a verify chunk, whenever it leaves.
+Every verify chunk made before the bit took effect is decided by its response or its time-out as usual, and ``verify_tready`` does not depend on the bit.
+
+A ring reset alone sets ``CONTROL`` to 0, and every read served after the reset returns 0 until it is written.
+The engine keeps the value it held until the configuration has been sent again after the reset.
+With no ``CONTROL`` write in the 16 ``ring_clk`` cycles before the reset, a full chunk whose first beat was offered on egress before ``ring_rst_n`` fell takes the old setting.
+A full chunk whose completing sector was taken after ``ingress_tready`` first rose again after the reset takes ``dedup_disable`` clear, until a later write takes effect.
+Chunks in between may take either setting.
+
+A main reset alone leaves ``CONTROL`` as it is.
+The engine's copy has no reset, and it is replaced by the configuration that is sent before ``ingress_tready`` rises, so every chunk taken after the reset is probed with the value that ``CONTROL`` reads.
+A write during or after the reset has the window given above.
 
 Ports meeting in one bank
 -------------------------

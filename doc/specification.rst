@@ -272,6 +272,12 @@ On a miss, the new entry goes into the lowest empty way, or else into the way wi
 Its age is 1, and the ages of the other valid ways rise by one, saturating at 15.
 Its reference is newly allocated.
 
+Release 1.2 adds the bit ``dedup_disable`` of the ring register ``CONTROL`` (interface document, section Deduplication off).
+Each bank keeps a registered copy of the engine's bit, one ``clk`` cycle behind it, and applies it in the cycle in which it compares the four tags and registers the result, cycle 4 to 5 of the probe in section Latency budgets.
+While the bit is set, that result is a miss whatever the tags, and the bucket is aged and written back with the new entry and a newly allocated reference as on any other miss.
+A matching way is kept unless it is the victim, so one tag can stand in several ways of a bucket.
+Without the bit a tag is inserted only where no way holds it, so the rule that the lowest of several matching ways wins applies only after such inserts.
+
 At full rate with all chunks unique there are 23.4 million probes per second, each comparing up to four 32-bit tags, so a false hit is expected about once every 46 s.
 The verify catches it, and the chunk commits as unique.
 
@@ -376,9 +382,15 @@ One chunk every 64 cycles is sustained for this traffic:
 The figure is the mean interval between descriptors after the first 32 chunks.
 After an output stall ends, the interval returns to 64 cycles, and no chunk is split by the stall.
 
-The target is not promised for more than four open streams, partial chunks, rewrites, or duplicate chunks.
+The target is not promised for more than four open streams, partial chunks, rewrites, or duplicate chunks, except in the case below.
 A verify chunk keeps its commit-queue entry until its response arrives, and 16 of the 64 entries can belong to chunks still in the buffer.
 A back end that answers verifies later than about 48 chunk times (3,000 cycles, 2 us) after the last word therefore slows ingress when all chunks are duplicates (estimate).
+
+From release 1.2 the target also holds for the traffic above with all chunks duplicates while ``CONTROL.dedup_disable`` is set.
+Every probe then misses, and no verify chunk holds a commit-queue entry.
+All copies of one chunk probe one bucket, and a miss holds its bank from the grant in cycle 1 to the take of the result in cycle 6.
+Four probes that arrive together are therefore done within about 25 cycles, and a lane starts its next chunk while its probe waits.
+This case follows from the probe loop and has not been measured by the testbench.
 
 Lanes
 -----
@@ -833,6 +845,18 @@ Static IR drop must stay under 3% per rail, which is 18.9 mV at 0.63 V.
 The grid must therefore present less than about 33 mΩ per rail from the M9 pins to the worst cell or macro pin.
 Each large SRAM draws about 8 mA through its M4 pins, so the M5 and M6 straps over the macros must reach all of them.
 
+Configuration
+=============
+
+``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT``, ``EPOCH`` and, from release 1.2, ``CONTROL`` are held on the ring side, and the engine works from a copy of each in the main domain.
+The ring side sends all of them in one transfer.
+It loads them into a hold register and raises a request, and the main side copies the held word once the request has passed its synchronizer and answers with an acknowledge.
+A write to a time-out or to ``CONTROL``, the end of a ring reset and the end of a main reset each ask for a transfer, and a transfer starts only when the acknowledge of the one before has fallen.
+A write in the cycle in which a transfer starts misses that transfer and is carried by the next one.
+In that worst case the new value waits for two request and acknowledge round trips through the two-flop synchronizers, and it reaches the engine about 12 ``ring_clk`` cycles after the edge that samples the last byte of the write packet, within the 16 that the interface document gives.
+It never reaches the engine sooner than 3 ``ring_clk`` cycles after that edge.
+The copies in the main domain have no reset, because the transfer after every reset replaces them before ``ingress_tready`` rises.
+
 Resets
 ======
 
@@ -849,10 +873,10 @@ Both clocks must run during either reset.
      - Effect
      - Minimum length
    * - ``rst_n`` alone
-     - All main-domain state is cleared. Open chunks and buffered data are dropped, commits in flight are lost, the table is emptied, and counters and ``STATUS`` clear. The ring registers keep their values. When the reset ends, the ring side raises ``EPOCH`` and sends the configuration again.
+     - All main-domain state is cleared. Open chunks and buffered data are dropped, commits in flight are lost, the table is emptied, and counters and ``STATUS`` clear. The ring registers, ``CONTROL`` included, keep their values. When the reset ends, the ring side raises ``EPOCH`` and sends the configuration again.
      - 64 ``clk`` cycles and 4 ``ring_clk`` cycles
    * - ``ring_rst_n`` alone
-     - The ring registers return to their reset values, and the configuration is sent again. Chunks in flight continue, and ``ingress_tready`` and ``verify_tready`` stay low until the new configuration has arrived.
+     - The ring registers return to their reset values, and the configuration is sent again. Chunks in flight continue, and ``ingress_tready`` and ``verify_tready`` stay low until the new configuration has arrived. Until then the engine keeps the configuration it held, so chunks in flight are probed with the old ``dedup_disable`` while ``CONTROL`` already reads 0.
      - 8 ``ring_clk`` cycles
    * - Both
      - Both of the above. Whether ``EPOCH`` counts the end of the main reset depends on which reset ends last.
