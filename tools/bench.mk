@@ -7,7 +7,8 @@ BENCH_PERIOD_NS ?= 0.6666
 BENCH_RUNS ?= tb/runs.txt
 BENCH_DEFINES ?=
 BENCH_RTL ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.v)) tb/kudu_tb_pkg.sv tb/kudu_dde_tb.sv
+BENCH_TB ?= tb
+BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard $(BENCH_TB)/models/*.v)) $(BENCH_TB)/kudu_tb_pkg.sv $(BENCH_TB)/kudu_dde_tb.sv
 BENCH_VERILATOR = $(BENCH_BUILD)/verilator/$(BENCH_TOP)
 
 .PHONY: bench bench-long bench-lanes bench-poppy bench-model
