@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/config.mk
 include flow/checks.mk
 include tools/sim.mk
+include eco/eco.mk
 
 export BUILD_DIR
 export FUNC_SDC
@@ -114,6 +115,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/13_final.odb
 	@echo "GDS: $@"
 
 # Hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+SCAN_NETLIST_VIEW ?= $(BUILD_DIR)/8_stitch.v
 # The constraints of each mode and corner are written in the timer that the sign-off uses, so that their port
 # budgets count from the same clock arrival as there.
 views: $(BUILD_DIR)/final.gds
@@ -128,7 +130,7 @@ views: $(BUILD_DIR)/final.gds
 	  done; \
 	done
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(BUILD_DIR)/views/
-	cp $(BUILD_DIR)/8_stitch.v $(BUILD_DIR)/views/kudu_dde_scan.v
+	cp $(SCAN_NETLIST_VIEW) $(BUILD_DIR)/views/kudu_dde_scan.v
 	python3 scripts/scan_chains.py --netlist $(BUILD_DIR)/final.v --liberty $(SLOW_LIB_FILES) --chains $(SCAN_CHAINS) \
 	  --table $(BUILD_DIR)/views/scan_chains.txt
 	python3 scripts/pin_table.py --lef $(BUILD_DIR)/views/kudu_dde.lef --out $(BUILD_DIR)/views/south_pins.csv
@@ -213,8 +215,8 @@ early: $(BUILD_DIR)/7_resize.odb
 # Continuous integration
 # The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
 # the project's layout and scan checks, the early sign-off on the placed design (which covers unconstrained
-# endpoints and constraints that match nothing), equivalence of both netlists with the RTL, and the sign-off's
-# structure check. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
+# endpoints and constraints that match nothing), equivalence of both netlists with the RTL, the sign-off's
+# structure check, and then the same for the ECO of release 1.2. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
 # over an hour, so they run under make signoff only.
 ci:
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
@@ -226,20 +228,15 @@ ci:
 	$(MAKE) equiv equiv-final
 	$(MAKE) scan-shift scan-shift-fail
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
+	$(MAKE) eco-ci
 
 # Whole sign-off
-# Rebuilds everything to GDS from the sources, runs the project's own checks and reports, then every check of the
-# sign-off on the routed design. It runs outside CI.
+# Rebuilds the database of release 1.1 from the sources, applies the ECO of release 1.2 to it, runs the project's own
+# checks and reports on the ECO's design, then every check of the sign-off on the ECO's configuration. It runs
+# outside CI.
 signoff:
 	@test -n "$(RUN_NAME)" || { echo "signoff: give the run's name, as in make signoff RUN_NAME=r3"; exit 1; }
-	$(MAKE) gds image-routed image-units views
-	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
-	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
-	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final equiv-final-fail
-	$(MAKE) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
-	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
-	$(MAKE) -f tests/formal/formal.mk proof proof-fail
-	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
+	$(MAKE) eco-signoff
 
 CI_LAYOUT_CHECKS = structure
 

@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--units", nargs="+", required=True, help="top-level instance names, coloured in order")
     parser.add_argument("--skip", nargs="*", default=["FILLER", "TAPCELL", "DECAP"], help="master prefixes left out")
+    parser.add_argument("--mark", help="file of instance names drawn as large magenta squares over the rest")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -96,7 +97,12 @@ def main():
     macro_layer = layout.layer(101, 0)
     pin_layer = layout.layer(102, 0)
     die_layer = layout.layer(103, 0)
+    mark_layer = layout.layer(104, 0)
     top.shapes(die_layer).insert(db.DBox(*die))
+    marked = set()
+    if args.mark:
+        with open(args.mark) as names:
+            marked = {line.strip().replace("\\", "") for line in names if line.strip()}
 
     counts = [0] * len(args.units)
     for name, master, x, y, orient in components:
@@ -111,6 +117,9 @@ def main():
             continue
         layer = other_layer
         plain = name.replace("\\", "")
+        if plain in marked:
+            top.shapes(mark_layer).insert(db.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5))
+            marked.discard(plain)
         for position, unit in enumerate(args.units):
             if plain.startswith(unit + ".") or plain.startswith(unit + "["):
                 layer = unit_layers[position]
@@ -121,12 +130,14 @@ def main():
         top.shapes(pin_layer).insert(db.DBox(x - 0.6, y - 0.6, x + 0.6, y + 0.6))
     for unit, count in zip(args.units, counts):
         print(f"unit picture: {unit} {count} cells")
+    if marked:
+        raise SystemExit(f"unit picture: {len(marked)} marked cells not found, such as {sorted(marked)[0]}")
 
     # Colour the layers and draw the picture
     def colour_of(layer):
         if 1 <= layer <= len(args.units):
             return UNIT_COLOURS[(layer - 1) % len(UNIT_COLOURS)]
-        return {100: 0xA0A0A0, 101: 0x404040, 102: 0xFF0000}.get(layer, 0x000000)
+        return {100: 0xA0A0A0, 101: 0x404040, 102: 0xFF0000, 104: 0xFF00FF}.get(layer, 0x000000)
 
     save_picture(view, index, top, colour_of, die, args.width, args.out)
     print(f"unit picture: {args.out}")
