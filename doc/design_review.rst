@@ -239,3 +239,57 @@ The record of the clock tree trials of release 1.1 gives the trials.
      - The plan counts about 1,000 shift hold cells. Ordering each chain by tree branch from FF arrivals was not tried.
      - Fixed in the plan, order open
      - ``make hold-buffers`` (scan shift), ``make scan-shift``
+
+Release 1.2: CONTROL and dedup_disable
+--------------------------------------
+
+The change of release 1.2 (interface document, section Deduplication off) was reviewed in its specification, interface
+and RTL patch by a reviewer who had no part in it, with the requirements.
+The cases worked were the bit set or cleared while a probe of the same bucket is in flight and while an insert waits
+for its write-back, the bit set while a verify chunk waits for its response or its time-out, a write during the
+configuration resend after a main reset and in the cycle in which a transfer starts, a ring reset alone with the bit
+set, reads of ``CONTROL`` after a write, during and after each reset and with the reserved bits written, the rate on
+all-duplicate traffic, and hits on entries inserted while the bit was set.
+These showed no fault in the RTL.
+Case D1 was found while the change was specified, before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 10 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Outcome
+     - Covered by
+   * - D1
+     - The first patch took the engine's copy of the bit straight into the compare stage of all eight banks. Table bank 7 is about 430 um from the ring's configuration registers, and the bit also feeds the enable of the bucket's clock gate, which sets up a stage ahead of the registers. If one bank's gate saw the bit clear while its ``hit_q`` saw it set, the bucket would not be aged and the write-back would put the new reference under an old tag.
+     - high
+     - Each bank registers the bit in ``dedup_disable_q`` next to its compare logic and uses only that copy, so a wire of one full cycle crosses the die. The window rules keep their bounds, since the copy changes at most one ``clk`` cycle later.
+     - Fixed
+     - sign-off slack on the ECO's layout; ``disable`` run
+   * - D2
+     - ``cfg_dedup_disable`` takes the held configuration word from ``ring_clk``, but the crossing bounds of the constraints of release 1.1 name only the time-outs and the epoch. The path was timed as an ordinary path between the two clocks, with a hold check that the tree's 200 ps of skew would fail, and the one-period bound of the handshake was not checked for it.
+     - medium
+     - The constraints of release 1.2 give the register the same bound and drop its hold check, in both modes.
+     - Fixed
+     - sign-off exceptions and slack checks
+   * - D3
+     - The section Two probes of one bucket said that the second of two probes with one fingerprint hits. With the bit set both miss and leave as unique chunks, and a testbench written from that section would reject the design.
+     - low
+     - That section and the one on rewrites after close now give the outcome with the bit set.
+     - Fixed
+     - ``disable_meet`` run
+   * - D4
+     - The specification said that each bank reads the engine's copy in its compare cycle, while the RTL uses a registered copy from the cycle before.
+     - low
+     - The specification gives the registered copy.
+     - Fixed
+     - review of the specification
+   * - D5
+     - The rate with the bit set on all-duplicate traffic was promised but not measured.
+     - low
+     - The ``disable_rate`` run measures it and prints ``FIGURE chunk_interval_disabled_cycles``, which the ECO's sign-off bounds at 64.
+     - Fixed
+     - ``disable_rate`` run, sign-off goal

@@ -660,7 +660,7 @@ Rewrite while combining and after close
 
 A rewrite of a sector of an open chunk replaces it in place and does not change the mask.
 A rewrite after close goes to a new chunk, which is unique, partial or verify according to its data, and its descriptor follows the descriptor of the older chunk.
-A rewrite with data equal to a chunk still in flight may hit the entry inserted by that chunk, and is then sent as a verify chunk after it.
+A rewrite with data equal to a chunk still in flight may hit the entry inserted by that chunk, and is then sent as a verify chunk after it, unless ``dedup_disable`` is in effect.
 The older chunk of the LBA may itself hit the entry of the newer one, when the newer one probed first.
 Egress then sends the newer chunk first, and the descriptors still leave in sequence order.
 
@@ -671,6 +671,7 @@ A table bank serves one probe at a time, and which lane goes first is free.
 If both carry the same fingerprint, the first misses and inserts, and the second hits that entry and becomes a verify chunk with the reference of the first.
 Egress sends the first before the second.
 If the fingerprints differ, both miss, and the second insert sees the first entry when it picks its way.
+With ``dedup_disable`` in effect both miss whatever their fingerprints, both insert, and both leave as unique chunks with references of their own.
 
 A CONTROL write and probes in flight
 ------------------------------------
