@@ -268,7 +268,7 @@ Case D1 was found while the change was specified, before the review.
      - high
      - Each bank registers the bit in ``dedup_disable_q`` next to its compare logic and uses only that copy, so a wire of one full cycle crosses the die. The window rules keep their bounds, since the copy changes at most one ``clk`` cycle later.
      - Fixed
-     - sign-off slack on the ECO's layout; ``disable`` run
+     - sign-off slack on the ECO's layout; ``dedup_disable`` run
    * - D2
      - ``cfg_dedup_disable`` takes the held configuration word from ``ring_clk``, but the crossing bounds of the constraints of release 1.1 name only the time-outs and the epoch. The path was timed as an ordinary path between the two clocks, with a hold check that the tree's 200 ps of skew would fail, and the one-period bound of the handshake was not checked for it.
      - medium
@@ -280,7 +280,7 @@ Case D1 was found while the change was specified, before the review.
      - low
      - That section and the one on rewrites after close now give the outcome with the bit set.
      - Fixed
-     - ``disable_meet`` run
+     - ``dedup_disable`` run (two probes of one bucket)
    * - D4
      - The specification said that each bank reads the engine's copy in its compare cycle, while the RTL uses a registered copy from the cycle before.
      - low
@@ -290,6 +290,6 @@ Case D1 was found while the change was specified, before the review.
    * - D5
      - The rate with the bit set on all-duplicate traffic was promised but not measured.
      - low
-     - The ``disable_rate`` run measures it and prints ``FIGURE chunk_interval_disabled_cycles``, which the ECO's sign-off bounds at 64.
+     - The ``dedup_disable`` run measures it and prints ``FIGURE chunk_interval_disabled_cycles``, which the ECO's sign-off bounds at 64.
      - Fixed
-     - ``disable_rate`` run, sign-off goal
+     - ``dedup_disable`` run, sign-off goal

@@ -695,6 +695,9 @@ Counted from that edge, with no other ``CONTROL`` write within 16 ``ring_clk`` c
      - Either
 
 In between, the setting is chosen chunk by chunk, and the outcomes need not follow egress order.
+Where writes follow each other within 16 ``ring_clk`` cycles, or a ring reset follows a write within that time, either setting is allowed from the first write's edge to the end of the last window.
+An event in the same ``clk`` cycle as the edge counts as inside the window.
+The transfer that a write starts stops neither ingress nor verify responses.
 Only a chunk that would hit with the bit clear tells the two apart, and the kind in its egress header shows which setting it took.
 As a verify chunk it leaves the bucket unchanged.
 As a unique chunk it has a new reference and has inserted an entry, which ages the bucket and can evict a way, so your testbench must update its table from the kind it sees.

@@ -390,7 +390,7 @@ From release 1.2 the target also holds for the traffic above with all chunks dup
 Every probe then misses, and no verify chunk holds a commit-queue entry.
 All copies of one chunk probe one bucket, and a miss holds its bank from the grant in cycle 1 to the take of the result in cycle 6.
 Four probes that arrive together are therefore done within about 25 cycles, and a lane starts its next chunk while its probe waits.
-This case follows from the probe loop and has not been measured by the testbench.
+The ``dedup_disable`` run of the testbench measures it (``FIGURE chunk_interval_disabled_cycles``).
 
 Lanes
 -----
@@ -956,6 +956,8 @@ The self-checking testbench is written from this specification and the interface
      - ``rst_n`` and ``ring_rst_n`` swept across configuration writes, so that a reset meets every cycle of a handshake between the clocks.
    * - ``random``
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
+   * - ``dedup_disable`` (release 1.2)
+     - From a random start state: ``CONTROL`` as a register (reset value, bit 0 read back in the next packet, bits 31:1 zero, writes to other nodes and addresses ignored, a read during ``rst_n``). The rate with the bit set and every chunk a copy of one entry, measured as in ``workload``, which prints ``FIGURE chunk_interval_disabled_cycles``. Two buckets in every bank filled with the bit clear, copies and new repeated chunks all unique with it set, and all hit once it is cleared again, some on entries inserted while it was set. Random duplicates under back-pressure while ``CONTROL`` is set and cleared nine times. A write swept across the probes of two copies and an older entry in one bucket. Two verify chunks waiting while the bit is set, one answered and one left to time out. A ring reset alone, a main reset alone, a write at 18 points of the resend after ``rst_n``, and both resets together. Each duplicate is judged at its descriptor, with either outcome accepted only inside the window of a write or a ring reset (interface document, section A CONTROL write and probes in flight). Each case also has a run of its own (``control``, ``disable``, ``disable_rate``, ``disable_switch``, ``disable_meet``, ``disable_reset``), which the sign-off's limit of twelve runs leaves out of its list.
    * - ``proof-release`` (formal)
      - The ``slot_closing`` term of slot 2 in the release condition of ``kudu_ingress_slots`` cannot change the release: slot 2 is never closing while idle with no sector written. Six k-induction stages in sby (smtbmc with yices, and z3 for the stage that keeps one matchable chunk per LBA), each assuming the ones before, with chunk LBAs limited to 32 values, which gives every pattern of equal and unequal LBAs among the 23 held at once (``make -f tests/formal/formal.mk proof-release``).
    * - ``proof-probe`` (formal)
