@@ -60,7 +60,7 @@ $(ECO_DIR)/kudu_dde.%.sdc: constraints/kudu_dde.%.sdc constraints/kudu_dde_eco.%
 	cat $^ > $@
 
 # Synthesize the patched RTL, the reference of the ECO's equivalence
-eco-synth: eco-src
+eco-synth: eco-src $(ECO_DIR)/kudu_dde.func.sdc $(ECO_DIR)/kudu_dde.shift.sdc
 	$(eco_make) synth
 
 # Apply the ECO to the final database of release 1.1
