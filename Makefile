@@ -213,21 +213,17 @@ early: $(BUILD_DIR)/7_resize.odb
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --early $(BUILD_DIR)/7_resize.def --out $(BUILD_DIR)/signoff_early
 
 # Continuous integration
-# The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
-# the project's layout and scan checks, the early sign-off on the placed design (which covers unconstrained
-# endpoints and constraints that match nothing), equivalence of both netlists with the RTL, the sign-off's
-# structure check, and then the same for the ECO of release 1.2. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
-# over an hour, so they run under make signoff only.
+# The flow of release 1.1 at full size through routing and its repair, its floorplan check on bad copies and the
+# early sign-off on its placed design (which covers unconstrained endpoints and constraints that match nothing), then
+# the ECO of release 1.2 on its database with the checks of the design that is shipped: the function checks of the
+# patched RTL and testbench, both reference models, the reset check, equivalence of the patched RTL's netlist and of
+# the ECO's netlist with the patched RTL, the floorplan and scan checks, and the sign-off's structure check. The
+# sign-off's other checks of the routed design (layout, slack, electrical, constraints and clocks) take about two
+# hours, so they run under make signoff only.
 ci:
-	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
-	python3 model/kudu_model.py
-	$(MAKE) reset-x reset-x-fail
 	$(MAKE) shift_eco
-	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) check-floorplan-bad
 	$(MAKE) early
-	$(MAKE) equiv equiv-final
-	$(MAKE) scan-shift scan-shift-fail
-	signoff run signoff/kudu_dde.toml -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
 	$(MAKE) eco-ci
 
 # Whole sign-off

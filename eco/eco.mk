@@ -122,13 +122,13 @@ eco-proof: eco-src
 	  RELEASE_SBY=$(eco_formal)/ingress_release.sby PROBE_SBY=$(eco_formal)/lane_probe.sby \
 	  WRITEBACK_SBY=$(eco_formal)/table_writeback.sby
 
-# The continuous integration's share of the ECO: the patched model and testbench, the ECO on the database of
-# release 1.1, its equivalence with the patched RTL, its floorplan and chains, and the sign-off's structure check
+# The continuous integration's share of the ECO
 eco-ci: eco-src eco-synth eco-layout
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff_function
+	python3 model/kudu_model.py
 	python3 $(eco_src)/model/kudu_model.py
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(ECO_DIR)/signoff_function
-	$(eco_make) equiv equiv-final check-floorplan scan-shift scan-shift-fail
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only structure --out $(ECO_DIR)/signoff_layout
+	$(eco_make) reset-x reset-x-fail equiv equiv-final check-floorplan scan-shift scan-shift-fail
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(ECO_DIR)/signoff_layout
 
 # The whole sign-off of the ECO: its own checks, then every check of the sign-off on its configuration
 eco-signoff: eco-checks eco-bench-more eco-proof
