@@ -5,8 +5,6 @@ ECO_PATCHES = eco/rtl.patch eco/tb.patch eco/model.patch
 eco_src = $(ECO_DIR)/src
 eco_stamps = $(ECO_DIR)/stamps
 ECO_RTL_FILES = $(addprefix $(eco_src)/,$(RTL_FILES))
-ECO_FUNC_SDC = constraints/kudu_dde_eco.func.sdc
-ECO_SHIFT_SDC = constraints/kudu_dde_eco.shift.sdc
 ECO_CONFIG = signoff/kudu_dde_eco.toml
 
 # New cells: LVT flops and logic as in the rest of the design, and SLVT gates on each bank's hit, whose path into the
@@ -67,8 +65,8 @@ eco-synth: eco-src $(ECO_DIR)/kudu_dde.func.sdc $(ECO_DIR)/kudu_dde.shift.sdc
 eco-layout: $(ECO_DIR)/13_final.odb
 $(ECO_DIR)/13_final.odb: $(eco_stamps)/layout.sha
 	@echo "layout: eco"
-	ECO_DIR=$(ECO_DIR) ECO_FUNC_SDC=$(ECO_DIR)/kudu_dde.func.sdc ECO_SHIFT_SDC=$(ECO_DIR)/kudu_dde.shift.sdc \
-	  $(layout_run) -log $(ECO_DIR)/logs/13_final.log flow/eco_dedup.tcl > /dev/null 2>&1 \
+	ECO_DIR=$(ECO_DIR) ECO_FUNC_SDC=$(ECO_DIR)/kudu_dde.func.sdc $(layout_run) -log $(ECO_DIR)/logs/13_final.log \
+	  flow/eco_dedup.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(ECO_DIR)/logs/13_final.log; exit 1; }
 	@grep -E "^(cells|scan chain|router DRC|ECO run)" $(ECO_DIR)/logs/13_final.log
 	@for mode in func shift; do \
