@@ -4,15 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
-read_db $build_dir/13_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(ECO_FUNC_SDC)
-source $::env(SET_RC_TCL)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $::env(CLOCK_GATE_DONT_USE)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+load_stage 13_final 1 $::env(ECO_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -164,25 +156,38 @@ set node_point [centre $node_cells]
 set registers u_ring.u_registers
 set ring_running [pin_of [register $registers.ring_ready] D]
 
+# Decode a match of flop outputs into one net
+# The flops give their complements, so a bit that must be one is a zero at an OR, and a bit that must be zero is a
+# one at an AND. Each kind comes in two groups of up to four.
+proc decode {name ones_a ones_b zeros_a zeros_b} {
+  set short [lindex [split $name .] end]
+  set nets {}
+  foreach part {ones_a ones_b zeros_a zeros_b ones} {
+    dict set nets $part [new_net ${name}_$part]
+  }
+  set result [new_net $name]
+  foreach part {ones_a ones_b zeros_a zeros_b} gate {OR OR AND AND} {
+    set inputs [set $part]
+    set master [dict get {OR {2 OR2x2 4 OR4x1} AND {3 AND3x1 4 AND4x1}} $gate [llength $inputs]]
+    set connections {}
+    foreach pin {A B C D} net $inputs {
+      if {$net ne ""} {
+        lappend connections $pin $net
+      }
+    }
+    add_cell ${master}_ASAP7_75t_$::logic_flavour eco_${short}_$part near [list {*}$connections Y [dict get $nets $part]]
+  }
+  add_cell NOR2x1_ASAP7_75t_$::logic_flavour eco_${short}_ones near \
+    [list A [dict get $nets ones_a] B [dict get $nets ones_b] Y [dict get $nets ones]]
+  add_cell AND3x1_ASAP7_75t_$::logic_flavour eco_$short near \
+    [list A [dict get $nets ones] B [dict get $nets zeros_a] C [dict get $nets zeros_b] Y $result]
+  return $result
+}
+
 # Decode a write of CONTROL (0x2C), the last byte of a taken write packet
-# The flops give their complements, so a true bit is a zero at an OR and a false bit a one at an AND.
-set ones_a [new_net $registers.control_write_ones_a]
-set ones_b [new_net $registers.control_write_ones_b]
-set zeros_a [new_net $registers.control_write_zeros_a]
-set zeros_b [new_net $registers.control_write_zeros_b]
-set ones [new_net $registers.control_write_ones]
-set control_write [new_net $registers.control_write]
-add_cell OR4x1_ASAP7_75t_$logic_flavour eco_control_write_ones_a near \
-  [list A $frame_in_n B $taken_n C $write_n D $index_n(2) Y $ones_a]
-add_cell OR4x1_ASAP7_75t_$logic_flavour eco_control_write_ones_b near \
-  [list A $index_n(0) B $address_n(5) C $address_n(3) D $address_n(2) Y $ones_b]
-add_cell AND3x1_ASAP7_75t_$logic_flavour eco_control_write_zeros_a near \
-  [list A $index_n(1) B $address_n(7) C $address_n(6) Y $zeros_a]
-add_cell AND3x1_ASAP7_75t_$logic_flavour eco_control_write_zeros_b near \
-  [list A $address_n(4) B $address_n(1) C $address_n(0) Y $zeros_b]
-add_cell NOR2x1_ASAP7_75t_$logic_flavour eco_control_write_ones near [list A $ones_a B $ones_b Y $ones]
-add_cell AND3x1_ASAP7_75t_$logic_flavour eco_control_write near \
-  [list A $ones B $zeros_a C $zeros_b Y $control_write]
+set control_write [decode $registers.control_write [list $frame_in_n $taken_n $write_n $index_n(2)] \
+  [list $index_n(0) $address_n(5) $address_n(3) $address_n(2)] [list $index_n(1) $address_n(7) $address_n(6)] \
+  [list $address_n(4) $address_n(1) $address_n(0)]]
 
 # Add the CONTROL register: cleared by the ring reset, loaded from write bit 0
 set disable_d [new_net $registers.dedup_disable_d]
@@ -204,22 +209,8 @@ move_pin [pin $pending D] $pending_d
 add_cell OR2x2_ASAP7_75t_$logic_flavour eco_config_pending near [list A $pending_old B $control_write Y $pending_d]
 
 # Return CONTROL on a read of 0x2C, when the node loads the read word
-set read_a [new_net $registers.control_read_ones_a]
-set read_b [new_net $registers.control_read_ones_b]
-set read_zeros_a [new_net $registers.control_read_zeros_a]
-set read_zeros_b [new_net $registers.control_read_zeros_b]
-set read_ones [new_net $registers.control_read_ones]
-set read_bit [new_net $registers.control_read]
-add_cell OR4x1_ASAP7_75t_$logic_flavour eco_control_read_ones_a near \
-  [list A $frame_in_n B $index_n(0) C $data_n(5) D $data_n(3) Y $read_a]
-add_cell OR2x2_ASAP7_75t_$logic_flavour eco_control_read_ones_b near [list A $data_n(2) B $disable_n Y $read_b]
-add_cell AND4x1_ASAP7_75t_$logic_flavour eco_control_read_zeros_a near \
-  [list A $index_n(2) B $index_n(1) C $data_n(7) D $data_n(6) Y $read_zeros_a]
-add_cell AND3x1_ASAP7_75t_$logic_flavour eco_control_read_zeros_b near \
-  [list A $data_n(4) B $data_n(1) C $data_n(0) Y $read_zeros_b]
-add_cell NOR2x1_ASAP7_75t_$logic_flavour eco_control_read_ones near [list A $read_a B $read_b Y $read_ones]
-add_cell AND3x1_ASAP7_75t_$logic_flavour eco_control_read near \
-  [list A $read_ones B $read_zeros_a C $read_zeros_b Y $read_bit]
+set read_bit [decode $registers.control_read [list $frame_in_n $index_n(0) $data_n(5) $data_n(3)] \
+  [list $data_n(2) $disable_n] [list $index_n(2) $index_n(1) $data_n(7) $data_n(6)] [list $data_n(4) $data_n(1) $data_n(0)]]
 set word0 [register "$node.packet_word\[0\]"]
 set word0_d [new_net $node.packet_word_0_d]
 set word0_old [pin_of $word0 D]
