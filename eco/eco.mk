@@ -38,6 +38,7 @@ $(eco_stamps)/$(1).sha: $(2) FORCE | $(eco_stamps)
 endef
 $(eval $(call eco_stamp,src,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt) model/kudu_model.py))
 $(eval $(call eco_stamp,layout,flow/eco_dedup.tcl $(layout_corners) $(ECO_DIR)/kudu_dde.func.sdc \
+  constraints/kudu_dde_eco.func.sdc \
   $(ECO_DIR)/kudu_dde.shift.sdc $(BUILD_DIR)/13_final.odb,LAYOUT_VERSION ECO_FLOP ECO_FLAVOUR ECO_HIT_AND ECO_HIT_OR \
   ECO_HOLD_MARGIN RCX_RULES FILL_CELLS))
 
@@ -65,7 +66,8 @@ eco-synth: eco-src $(ECO_DIR)/kudu_dde.func.sdc $(ECO_DIR)/kudu_dde.shift.sdc
 eco-layout: $(ECO_DIR)/13_final.odb
 $(ECO_DIR)/13_final.odb: $(eco_stamps)/layout.sha
 	@echo "layout: eco"
-	ECO_DIR=$(ECO_DIR) ECO_FUNC_SDC=$(ECO_DIR)/kudu_dde.func.sdc $(layout_run) -log $(ECO_DIR)/logs/13_final.log \
+	ECO_DIR=$(ECO_DIR) ECO_FUNC_SDC=$(ECO_DIR)/kudu_dde.func.sdc ECO_CONSTRAINTS=constraints/kudu_dde_eco.func.sdc \
+	  $(layout_run) -log $(ECO_DIR)/logs/13_final.log \
 	  flow/eco_dedup.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(ECO_DIR)/logs/13_final.log; exit 1; }
 	@grep -E "^(cells|scan chain|router DRC|ECO run)" $(ECO_DIR)/logs/13_final.log

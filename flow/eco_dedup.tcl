@@ -417,6 +417,9 @@ if {[llength $placed_flops] != [llength $bank_flops] + 1} {
 }
 puts "scan chain lengths after: [dict values $chain_length]"
 
+# Read the ECO's own constraints again, now that the registers they name exist
+read_sdc $::env(ECO_CONSTRAINTS)
+
 # Lock the cells of release 1.1, so that legalizing moves only the new ones
 foreach {inst location status} $old_cells {
   $inst setPlacementStatus LOCKED
