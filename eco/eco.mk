@@ -25,7 +25,7 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RT
 # The sub-make works on the ECO's folder as its build folder, where these rules would clash with the flow's own
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
-.PHONY: eco-src eco-synth eco-layout eco-equiv eco-bench eco-checks eco-image eco-bench-more eco-proof eco-ci eco-signoff
+.PHONY: eco-src eco-synth eco-layout eco-banks eco-equiv eco-bench eco-checks eco-image eco-bench-more eco-proof eco-ci eco-signoff
 
 $(eco_stamps):
 	mkdir -p $@
@@ -81,6 +81,16 @@ $(ECO_DIR)/13_final.odb: $(eco_stamps)/layout.sha
 $(eco_stamps)/layout.sha: | $(ECO_DIR)/logs
 $(ECO_DIR)/logs:
 	mkdir -p $@
+
+# Setup slack of each table bank's hit, on release 1.1 and on the ECO
+eco-banks: eco-layout
+	@for dir in $(BUILD_DIR) $(ECO_DIR); do \
+	  log=$(ECO_DIR)/logs/eco_banks_$$(basename $$dir).log; \
+	  ECO_DIR=$$dir ECO_SDC=$(ECO_DIR)/kudu_dde.func.sdc $(layout_run) -log $$log flow/eco_report.tcl > /dev/null 2>&1 \
+	    || { tail -30 $$log; exit 1; }; \
+	  echo "eco banks: $$dir"; \
+	  grep "^table bank" $$log; \
+	done
 
 # Prove the ECO's netlist equal to the patched RTL, and reject it with a gate copy rewired
 eco-equiv: eco-synth eco-layout
