@@ -14,6 +14,7 @@ export ECO_FLAVOUR = L
 export ECO_HIT_AND = AND2x4_ASAP7_75t_SL
 export ECO_HIT_OR = OR2x4_ASAP7_75t_SL
 export ECO_HOLD_MARGIN = 15
+export ECO_NETLIST_FLOP = DFFHQNx1_ASAP7_75t_L
 
 # Sub-make on the ECO's build folder, with the patched sources and the constraints of both releases. The ECO's
 # final database stands in for the flow's last stage, which it must not rebuild there.
@@ -25,7 +26,7 @@ eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RT
 # The sub-make works on the ECO's folder as its build folder, where these rules would clash with the flow's own
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_DIR)))
 
-.PHONY: eco-src eco-synth eco-layout eco-banks eco-equiv eco-bench eco-checks eco-image eco-bench-more eco-proof eco-ci eco-signoff
+.PHONY: eco-src eco-synth eco-netlist eco-layout eco-banks eco-equiv eco-bench eco-checks eco-image eco-bench-more eco-proof eco-ci eco-signoff
 
 $(eco_stamps):
 	mkdir -p $@
@@ -37,6 +38,8 @@ $(eco_stamps)/$(1).sha: $(2) FORCE | $(eco_stamps)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: eco $(1)"; fi
 endef
 $(eval $(call eco_stamp,src,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt) model/kudu_model.py))
+$(eval $(call eco_stamp,netlist,flow/eco_dedup.tcl $(layout_corners) $(BUILD_DIR)/synth/kudu_dde.v,LAYOUT_VERSION \
+  ECO_NETLIST_FLOP ECO_FLAVOUR ECO_HIT_AND ECO_HIT_OR))
 $(eval $(call eco_stamp,layout,flow/eco_dedup.tcl $(layout_corners) $(ECO_DIR)/kudu_dde.func.sdc \
   constraints/kudu_dde_eco.func.sdc \
   $(ECO_DIR)/kudu_dde.shift.sdc $(BUILD_DIR)/13_final.odb,LAYOUT_VERSION ECO_FLOP ECO_FLAVOUR ECO_HIT_AND ECO_HIT_OR \
@@ -61,6 +64,19 @@ $(ECO_DIR)/kudu_dde.%.sdc: constraints/kudu_dde.%.sdc constraints/kudu_dde_eco.%
 # Synthesize the patched RTL, the reference of the ECO's equivalence
 eco-synth: eco-src $(ECO_DIR)/kudu_dde.func.sdc $(ECO_DIR)/kudu_dde.shift.sdc
 	$(eco_make) synth
+
+# Apply the same change to the synthesized netlist of release 1.1, for the sign-off's proof of the ECO's layout
+# A fresh synthesis of the patched RTL draws the lanes' XOR trees anew, and the sign-off's proof against the layout,
+# whose lanes come from release 1.1, leaves a CRC register undecided. This netlist keeps the cells of release 1.1, and
+# make eco-equiv proves it equal to the patched RTL. It takes the hints of release 1.1 for that proof.
+eco-netlist: $(ECO_DIR)/netlist/synth/kudu_dde.v
+$(ECO_DIR)/netlist/synth/kudu_dde.v: $(eco_stamps)/netlist.sha
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	ECO_DIR=$(ECO_DIR)/netlist ECO_NETLIST=$(BUILD_DIR)/synth/kudu_dde.v ECO_NETLIST_OUT=$@ $(layout_run) \
+	  -log $(ECO_DIR)/logs/netlist.log flow/eco_dedup.tcl > /dev/null 2>&1 || { tail -30 $(ECO_DIR)/logs/netlist.log; exit 1; }
+	@grep "^cells added" $(ECO_DIR)/logs/netlist.log
+	rm -rf $(@D)/hints
+	cp -r $(BUILD_DIR)/synth/hints $(@D)/hints
 
 # Apply the ECO to the final database of release 1.1
 eco-layout: $(ECO_DIR)/13_final.odb
@@ -92,9 +108,10 @@ eco-banks: eco-layout
 	  grep "^table bank" $$log; \
 	done
 
-# Prove the ECO's netlist equal to the patched RTL, and reject it with a gate copy rewired
-eco-equiv: eco-synth eco-layout
+# Prove the synthesized netlists and the ECO's netlist equal to the patched RTL, and reject it with a gate copy rewired
+eco-equiv: eco-synth eco-netlist eco-layout
 	$(eco_make) equiv equiv-final equiv-final-fail
+	$(equiv_run) $(ECO_DIR)/netlist $(THREADS) $(ECO_RTL_FILES)
 
 # The patched testbench on the patched RTL
 eco-bench: eco-src
@@ -107,11 +124,12 @@ $(ECO_DIR)/kudu_dde_eco.png: $(ECO_DIR)/13_final.odb scripts/unit_picture.py
 	  --units $(IMAGE_UNITS) --mark $(ECO_DIR)/reports/eco_cells.txt --width 800 --out $@
 
 # The project's own checks on the ECO's design
-eco-checks: eco-synth eco-layout eco-image
+eco-checks: eco-synth eco-netlist eco-layout eco-image
 	$(eco_make) gds image-routed image-units views
 	$(eco_make) check-floorplan check-floorplan-bad BAD_COPY_STAGE=13_final PIN_TABLE=$(ECO_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(ECO_DIR)/views/kudu_dde.lef
 	$(eco_make) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final equiv-final-fail
+	$(equiv_run) $(ECO_DIR)/netlist $(THREADS) $(ECO_RTL_FILES)
 	$(eco_make) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
 
 # The long and reduced-lane runs of the patched testbench on the patched RTL
@@ -133,11 +151,12 @@ eco-proof: eco-src
 	  WRITEBACK_SBY=$(eco_formal)/table_writeback.sby
 
 # The continuous integration's share of the ECO
-eco-ci: eco-src eco-synth eco-layout
+eco-ci: eco-src eco-synth eco-netlist eco-layout
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff_function
 	python3 model/kudu_model.py
 	python3 $(eco_src)/model/kudu_model.py
 	$(eco_make) reset-x reset-x-fail equiv equiv-final check-floorplan scan-shift scan-shift-fail
+	$(equiv_run) $(ECO_DIR)/netlist $(THREADS) $(ECO_RTL_FILES)
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(ECO_DIR)/signoff_layout
 
 # The whole sign-off of the ECO: its own checks, then every check of the sign-off on its configuration

@@ -4,8 +4,21 @@ source [file join [file dirname [info script]] corners.tcl]
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
-load_stage 13_final 1 $::env(ECO_FUNC_SDC)
-set_propagated_clock [all_clocks]
+
+# Load the final database of release 1.1, or with ECO_NETLIST its synthesized netlist alone
+# The netlist gets the same change without scan, placement or routing, as the synthesized netlist of the patched
+# design that the sign-off proves the ECO's layout against.
+set netlist_only [expr {[info exists ::env(ECO_NETLIST)] && $::env(ECO_NETLIST) ne ""}]
+if {$netlist_only} {
+  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(ECO_NETLIST)
+  link_design kudu_dde
+} else {
+  load_stage 13_final 1 $::env(ECO_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set start_seconds [clock seconds]
@@ -20,8 +33,10 @@ foreach inst [$block getInsts] {
 puts "cells of release 1.1: [expr {[llength $old_cells] / 3}]"
 
 # Clear the fillers, which give way to the new cells and come back at the end
-remove_fillers
-global_route -start_incremental
+if {!$netlist_only} {
+  remove_fillers
+  global_route -start_incremental
+}
 
 # Index the registers by the name that synthesis gave them
 set registers_by_name [dict create]
@@ -102,11 +117,13 @@ proc add_cell {master name point connections} {
     [pin $cell $pin] connect $net
     lappend ::tapped $net
   }
-  if {$point eq "near"} {
-    set point [centre [neighbours $cell]]
+  if {!$::netlist_only} {
+    if {$point eq "near"} {
+      set point [centre [neighbours $cell]]
+    }
+    $cell setLocation {*}$point
+    $cell setPlacementStatus PLACED
   }
-  $cell setLocation {*}$point
-  $cell setPlacementStatus PLACED
   lappend ::added $cell
   return $cell
 }
@@ -133,7 +150,7 @@ proc move_pin {iterm net} {
   lappend ::touched $net
 }
 
-set flop $::env(ECO_FLOP)
+set flop [expr {$netlist_only ? $::env(ECO_NETLIST_FLOP) : $::env(ECO_FLOP)}]
 set logic_flavour $::env(ECO_FLAVOUR)
 
 # Ring node registers that decode a packet
@@ -317,14 +334,30 @@ proc nearest_clock {inst pattern} {
   return $best
 }
 
-[pin $control CLK] connect [nearest_clock $control clknet_leaf_*_ring_clk]
+# The synthesized netlist has no tree, so there the flops take the clock ports' nets
+if {$netlist_only} {
+  [pin $control CLK] connect [$block findNet ring_clk]
+} else {
+  [pin $control CLK] connect [nearest_clock $control clknet_leaf_*_ring_clk]
+}
 [pin $hold CLK] connect [pin_of $epoch_hold CLK]
 [pin $cfg CLK] connect [pin_of $epoch_cfg CLK]
 foreach copy $bank_flops {
-  [pin $copy CLK] connect [nearest_clock $copy clknet_leaf_*_clk]
+  if {$netlist_only} {
+    [pin $copy CLK] connect [$block findNet clk]
+  } else {
+    [pin $copy CLK] connect [nearest_clock $copy clknet_leaf_*_clk]
+  }
 }
 foreach cell [list $control $hold $cfg {*}$bank_flops] {
   puts "[$cell getName] clocked by [[pin_of $cell CLK] getName]"
+}
+
+# Write the synthesized netlist with the change, which needs no more
+if {$netlist_only} {
+  write_verilog $::env(ECO_NETLIST_OUT)
+  puts "cells added: [llength $added]"
+  exit
 }
 
 # Trace the scan chains from their inputs, through repair's buffers

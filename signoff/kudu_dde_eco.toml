@@ -3,7 +3,9 @@ design = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/kudu_dde_eco/synth/kudu_dde.v"
+# The synthesized netlist of release 1.1 with the ECO's change (make eco-netlist), which make eco-equiv proves equal to
+# the patched RTL, as is the fresh synthesis of the patched RTL in build/kudu_dde_eco/synth
+synth = "build/kudu_dde_eco/netlist/synth/kudu_dde.v"
 def = "build/kudu_dde_eco/final.def"
 gds = "build/kudu_dde_eco/final.gds"
 
