@@ -8,11 +8,14 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make views`` writes the views of the routed design into ``build/kudu_dde/views``, and ``make signoff`` calls it.
-The views of release 1.1 come from run r8, the clean-checkout release run of commit e8c6362
-(``make signoff RUN_NAME=r8 SIGNOFF_FLAGS=--release``), and the figures below are from r8. Its routed design,
-parasitics and netlist equal those of the recorded run r7 byte for byte. Release 1.0's views come from run r5 (commit
-ecf866a), with the figures of run r4.
+``make signoff`` writes the views of release 1.2 into ``build/kudu_dde_eco/views``: the ECO of release 1.2 on the
+routed design of release 1.1, which ``make`` rebuilds in ``build/kudu_dde`` from the unchanged sources. The figures
+below that name run r8 are those of release 1.1, and the recorded sign-off of the ECO, run r9 (``runs/r9_record.rst``),
+moves none of them by more than 1 ps or 0.1 mW: setup +23.3 ps and hold +5.9 ps, 388.9 mW, 2.42% drop on VSS. The
+files and their meaning are those of release 1.1, and ``final.v`` and ``final.spef`` are written by the ECO stage
+(``flow/eco_dedup.tcl``). The views of release 1.1 come from run r8, the clean-checkout release run of commit
+e8c6362, and ``make views`` still writes them into ``build/kudu_dde/views`` from the database of release 1.1. Release
+1.0's views come from run r5 (commit ecf866a), with the figures of run r4.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +38,16 @@ ecf866a), with the figures of run r4.
      - ``make views`` (the router)
    * - ``final.v``
      - Routed netlist, with the scan chains in their final order. The timing models and the parasitics belong to this netlist.
-     - ``make shift_eco``
+     - ``make shift_eco``, ``make eco-layout``
    * - ``kudu_dde_scan.v``
-     - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built.
-     - ``make stitch``
+     - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built. In release 1.2 this file is a copy of the ECO's ``final.v``, whose new registers are stitched in.
+     - ``make stitch``, ``make eco-checks``
    * - ``scan_chains.txt``
      - Length and polarity of each of the 24 chains, traced from ``final.v`` by ``scripts/scan_chains.py``
      - ``make views``
    * - ``final.spef``
      - Extracted parasitics of the routed design
-     - ``make shift_eco`` (the router)
+     - ``make shift_eco``, ``make eco-layout`` (the router)
    * - ``kudu_dde.func.slow.sdc``, ``kudu_dde.func.fast.sdc``, ``kudu_dde.shift.slow.sdc``, ``kudu_dde.shift.fast.sdc``
      - Constraints of the functional and the scan shift mode at SS and FF, written by ``flow/view_sdc.tcl``
      - ``make views`` (OpenROAD)
@@ -184,7 +187,20 @@ Test
 ====
 
 The block has 24 scan chains with their own ``scan_in`` and ``scan_out`` ports.
-Chains 0 to 22 run on ``clk`` and hold 1,204 or 1,205 flops, and chain 23 runs on ``ring_clk`` and holds 371.
+Chains 0 to 22 run on ``clk`` and hold 1,204 or 1,205 flops, and chain 23 runs on ``ring_clk``.
+In release 1.2 chains 19 and 20 hold 1,204 flops, the other ``clk`` chains 1,205, and chain 23 holds 373 (371 in release 1.1), since the eleven new registers are stitched into the chains nearest to them, one to a short chain (``views/scan_chains.txt``).
 ``scan_mode`` must be held high for the whole test, which hands both resets to the tester, and ``scan_en`` selects shift.
 Shift runs at 100 MHz on both clocks.
 Each scan flop has only an inverted output, so a chain returns its pattern inverted where it holds an odd number of flops.
+
+Firmware
+========
+
+Release 1.2 adds one ring register, ``CONTROL`` at address 0x2C, whose bit 0 (``dedup_disable``) turns deduplication off (interface document, section Deduplication off).
+Nothing else that firmware sees has changed: the other registers, their addresses, reset values and the ring's packet format are those of release 1.1.
+
+- Write ``CONTROL`` to 1 to turn deduplication off, and to 0 to turn it on. The engine takes the value within 16 ``ring_clk`` cycles after the last byte of the write packet, and a read returns the new value at once.
+- While the bit is set, every full chunk leaves as unique with a reference of its own. Verify chunks sent before the write are still decided by their responses or time-outs, so the back end must answer them as before, and ``REFERENCE_COUNT`` and ``VERIFY_FAIL_COUNT`` stop rising once they are.
+- A ring reset clears the bit, and a main reset leaves it as written. Firmware that must keep deduplication off across a ring reset writes ``CONTROL`` again after it.
+- On release 1.1, address 0x2C is not a register: a write is ignored and a read returns 0, so firmware can tell the releases apart by writing 1 and reading it back.
+

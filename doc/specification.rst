@@ -916,6 +916,7 @@ Once the clock tree is built, each chain keeps its flops and is reordered by clo
 
 No chain changes clock, so no lockup latches are needed.
 With 28,075 scan flops, chains 0 to 22 hold 1,204 or 1,205 flops and chain 23 holds 371.
+The ECO of release 1.2 adds 11 scan flops, each stitched in ahead of the nearest flop of a chain, the nine of ``clk`` into nine of the chains that hold 1,204 and the two of ``ring_clk`` into chain 23, so the ``clk`` chains stay within one flop of each other (1,204 or 1,205) and chain 23 holds 373.
 In mode ``shift`` both clocks run at 10 ns from the tester, and ``scan_en`` gets a buffer tree.
 
 Verification
