@@ -8,7 +8,6 @@ include tools/tools.mk
 include flow/config.mk
 include flow/checks.mk
 include tools/sim.mk
-include eco/eco.mk
 
 export BUILD_DIR
 export FUNC_SDC
@@ -213,26 +212,35 @@ early: $(BUILD_DIR)/7_resize.odb
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --early $(BUILD_DIR)/7_resize.def --out $(BUILD_DIR)/signoff_early
 
 # Continuous integration
-# The flow of release 1.1 at full size through routing and its repair, its floorplan check on bad copies and the
-# early sign-off on its placed design (which covers unconstrained endpoints and constraints that match nothing), then
-# the ECO of release 1.2 on its database with the checks of the design that is shipped: the function checks of the
-# patched RTL and testbench, both reference models, the reset check, equivalence of the patched RTL's netlist and of
-# the ECO's netlist with the patched RTL, the floorplan and scan checks, and the sign-off's structure check. The
-# sign-off's other checks of the routed design (layout, slack, electrical, constraints and clocks) take about two
-# hours, so they run under make signoff only.
+# The function checks, the reference model, the reset check, the flow at full size through routing and its repair,
+# the project's layout and scan checks, the early sign-off on the placed design (which covers unconstrained
+# endpoints and constraints that match nothing), equivalence of both netlists with the RTL, and the sign-off's
+# structure check. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
+# over an hour, so they run under make signoff only.
 ci:
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
+	python3 model/kudu_model.py
+	$(MAKE) reset-x reset-x-fail
 	$(MAKE) shift_eco
-	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
-	$(MAKE) eco-ci
+	$(MAKE) equiv equiv-final
+	$(MAKE) scan-shift scan-shift-fail
+	signoff run signoff/kudu_dde.toml -j $(THREADS) --only $(CI_LAYOUT_CHECKS) --out $(BUILD_DIR)/signoff_layout
 
 # Whole sign-off
-# Rebuilds the database of release 1.1 from the sources, applies the ECO of release 1.2 to it, runs the project's own
-# checks and reports on the ECO's design, then every check of the sign-off on the ECO's configuration. It runs
-# outside CI.
+# Rebuilds everything to GDS from the sources, runs the project's own checks and reports, then every check of the
+# sign-off on the routed design. It runs outside CI.
 signoff:
 	@test -n "$(RUN_NAME)" || { echo "signoff: give the run's name, as in make signoff RUN_NAME=r3"; exit 1; }
-	$(MAKE) eco-signoff
+	$(MAKE) gds image-routed image-units views
+	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
+	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
+	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final equiv-final-fail
+	$(MAKE) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
+	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
+	$(MAKE) -f tests/formal/formal.mk proof proof-fail
+	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 
 CI_LAYOUT_CHECKS = structure
 

@@ -70,7 +70,8 @@
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=sweep +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=dedup_disable +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -108,7 +108,8 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_stage
 # Clock crossings
 set ring_side [get_pins {u_ring.u_registers.u_*_sync.first_stage*/D u_ring.u_registers.*_copy*/D}]
 set main_side [get_pins {u_ring.u_main.u_*_sync.first_stage*/D u_ring.u_main.cfg_*_timeout*/D
-  u_ring.u_main.cfg_reset_epoch*/D}]
+  u_ring.u_main.cfg_reset_epoch*/D
+  u_ring.u_main.cfg_dedup_disable*/D}]
 # clk and ring_clk are asynchronous and meet only at handshake synchronizers, whose held data must settle within
 # one clk period. Bound the paths into the first stages and into the registers that take the held data to that
 # period in both directions, and drop their hold checks.

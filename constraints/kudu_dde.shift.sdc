@@ -73,7 +73,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_out
 # Clock crossings
 set ring_side [get_pins {u_ring.u_registers.u_*_sync.first_stage*/D u_ring.u_registers.*_copy*/D}]
 set main_side [get_pins {u_ring.u_main.u_*_sync.first_stage*/D u_ring.u_main.cfg_*_timeout*/D
-  u_ring.u_main.cfg_reset_epoch*/D}]
+  u_ring.u_main.cfg_reset_epoch*/D
+  u_ring.u_main.cfg_dedup_disable*/D}]
 # No chain changes clock, but the functional crossings still end at handshake synchronizers and the registers that
 # take their held data. Bound the paths into these to one period in both directions and drop their hold checks.
 # The tester's two clocks are in phase, so scan_en is timed against both as a synchronous input.

@@ -93,6 +93,7 @@ module kudu_dde
   logic [31:0] cfg_combine_timeout;
   logic [31:0] cfg_verify_timeout;
   logic [3:0]  cfg_reset_epoch;
+  logic        cfg_dedup_disable;
 
   logic        event_unique;
   logic        event_reference;
@@ -268,7 +269,8 @@ module kudu_dde
     .ref_request_ready     (ref_request_ready),
     .ref_request_value     (ref_request_value),
     .latency_probe_cycles  (latency_probe_cycles),
-    .latency_probe_bank    (latency_probe_bank)
+    .latency_probe_bank    (latency_probe_bank),
+    .dedup_disable         (cfg_dedup_disable)
   );
 
   kudu_order #(
@@ -358,6 +360,7 @@ module kudu_dde
     .cfg_combine_timeout   (cfg_combine_timeout),
     .cfg_verify_timeout    (cfg_verify_timeout),
     .cfg_reset_epoch       (cfg_reset_epoch),
+    .cfg_dedup_disable     (cfg_dedup_disable),
     .event_unique          (event_unique),
     .event_reference       (event_reference),
     .event_partial         (event_partial),

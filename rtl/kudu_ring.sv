@@ -19,6 +19,7 @@ module kudu_ring (
   output logic [31:0] cfg_combine_timeout,
   output logic [31:0] cfg_verify_timeout,
   output logic [3:0]  cfg_reset_epoch,
+  output logic        cfg_dedup_disable,
 
   // events and latencies
   input  logic        event_unique,
@@ -62,6 +63,7 @@ module kudu_ring (
   logic [31:0] hold_combine_timeout;
   logic [31:0] hold_verify_timeout;
   logic [3:0]  hold_reset_epoch;
+  logic        hold_dedup_disable;
 
   kudu_ring_node u_node (
     .ring_clk       (ring_clk),
@@ -101,7 +103,8 @@ module kudu_ring (
     .config_ack                 (config_ack),
     .hold_combine_timeout       (hold_combine_timeout),
     .hold_verify_timeout        (hold_verify_timeout),
-    .hold_reset_epoch           (hold_reset_epoch)
+    .hold_reset_epoch           (hold_reset_epoch),
+    .hold_dedup_disable         (hold_dedup_disable)
   );
 
   kudu_ring_main u_main (
@@ -112,6 +115,7 @@ module kudu_ring (
     .cfg_combine_timeout        (cfg_combine_timeout),
     .cfg_verify_timeout         (cfg_verify_timeout),
     .cfg_reset_epoch            (cfg_reset_epoch),
+    .cfg_dedup_disable          (cfg_dedup_disable),
     .event_unique               (event_unique),
     .event_reference            (event_reference),
     .event_partial              (event_partial),
@@ -138,7 +142,8 @@ module kudu_ring (
     .config_ack                 (config_ack),
     .hold_combine_timeout       (hold_combine_timeout),
     .hold_verify_timeout        (hold_verify_timeout),
-    .hold_reset_epoch           (hold_reset_epoch)
+    .hold_reset_epoch           (hold_reset_epoch),
+    .hold_dedup_disable         (hold_dedup_disable)
   );
 
 endmodule

@@ -10,6 +10,7 @@ module kudu_ring_main (
   output logic [31:0] cfg_combine_timeout,
   output logic [31:0] cfg_verify_timeout,
   output logic [3:0]  cfg_reset_epoch,
+  output logic        cfg_dedup_disable,
 
   // events and latencies from the engine
   input  logic        event_unique,
@@ -44,7 +45,8 @@ module kudu_ring_main (
   output logic        config_ack,
   input  logic [31:0] hold_combine_timeout,
   input  logic [31:0] hold_verify_timeout,
-  input  logic [3:0]  hold_reset_epoch
+  input  logic [3:0]  hold_reset_epoch,
+  input  logic        hold_dedup_disable
 );
 
   localparam int COUNTERS = 4;
@@ -197,6 +199,7 @@ module kudu_ring_main (
     cfg_combine_timeout <= hold_combine_timeout;
     cfg_verify_timeout <= hold_verify_timeout;
     cfg_reset_epoch <= hold_reset_epoch;
+    cfg_dedup_disable <= hold_dedup_disable;
   end
 
   // ring side reset status

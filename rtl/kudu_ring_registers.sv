@@ -32,7 +32,8 @@ module kudu_ring_registers (
   input  logic        config_ack,
   output logic [31:0] hold_combine_timeout,
   output logic [31:0] hold_verify_timeout,
-  output logic [3:0]  hold_reset_epoch
+  output logic [3:0]  hold_reset_epoch,
+  output logic        hold_dedup_disable
 );
 
   localparam logic [31:0] ENGINE_ID = 32'h4B444445;
@@ -50,6 +51,7 @@ module kudu_ring_registers (
   localparam logic [7:0] ADDRESS_BUFFER_LATENCY = 8'h20;
   localparam logic [7:0] ADDRESS_PROBE_LATENCY = 8'h24;
   localparam logic [7:0] ADDRESS_EPOCH = 8'h28;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h2C;
 
   logic        main_ready_sync;
   logic        main_ready_last;
@@ -62,6 +64,8 @@ module kudu_ring_registers (
   logic        config_clk;
   logic [31:0] combine_timeout;
   logic [31:0] verify_timeout;
+  logic        control_write;
+  logic        dedup_disable;
 
   logic        status_request_sync;
   logic        status_capture;
@@ -146,6 +150,17 @@ module kudu_ring_registers (
     end
   end
 
+  // CONTROL, kept apart from the time-outs' gated clock
+  assign control_write = write_enable && write_address == ADDRESS_CONTROL;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      dedup_disable <= 1'b0;
+    end else if (control_write) begin
+      dedup_disable <= write_data[0];
+    end
+  end
+
   // Status snapshot receiver. The main side holds the snapshot and its request until the ack comes back, and
   // the ack follows the synchronized request, so a capture happens once per request and after the data settled.
   // A ring reset holds the ack low, and the main side may then load the next snapshot while its last request
@@ -225,7 +240,7 @@ module kudu_ring_registers (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       config_pending <= 1'b1;
-    end else if (config_write || main_reset_ended) begin
+    end else if (config_write || control_write || main_reset_ended) begin
       config_pending <= 1'b1;
     end else if (config_start) begin
       config_pending <= 1'b0;
@@ -245,6 +260,7 @@ module kudu_ring_registers (
     hold_combine_timeout <= combine_timeout;
     hold_verify_timeout <= verify_timeout;
     hold_reset_epoch <= reset_epoch;
+    hold_dedup_disable <= dedup_disable;
   end
 
   // Drop the request when the main side goes into reset. The main side neither captures nor acks in reset,
@@ -275,6 +291,7 @@ module kudu_ring_registers (
       ADDRESS_VERIFY_TIMEOUT: local_read = verify_timeout;
       ADDRESS_STATUS: local_read = {29'd0, status_sticky};
       ADDRESS_EPOCH: local_read = {28'd0, reset_epoch};
+      ADDRESS_CONTROL: local_read = {31'd0, dedup_disable};
       default: local_read = '0;
     endcase
   end

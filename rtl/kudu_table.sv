@@ -29,7 +29,10 @@ module kudu_table
 
   // probe latency monitor
   output logic [7:0]                        latency_probe_cycles,
-  output logic [2:0]                        latency_probe_bank
+  output logic [2:0]                        latency_probe_bank,
+
+  // configuration
+  input  logic                              dedup_disable
 );
 
   localparam int BUCKET_W = 8;
@@ -466,19 +469,30 @@ module kudu_table
     end
 
     // find the hit, lowest way first
+    logic             found;
     logic             hit;
     logic [REF_W-1:0] hit_ref;
 
     always_comb begin
-      hit = 1'b0;
+      found = 1'b0;
       hit_ref = '0;
       for (int w = WAYS - 1; w >= 0; w--) begin
         if (way_match[w]) begin
-          hit = 1'b1;
+          found = 1'b1;
           hit_ref = way_ref[w];
         end
       end
     end
+
+    // Register the control bit at the bank, because it comes from the ring's corner of the die
+    logic dedup_disable_q;
+
+    always_ff @(posedge clk) begin
+      dedup_disable_q <= dedup_disable;
+    end
+
+    // Take every probe as a miss while deduplication is off, so the bucket is written as on a miss
+    assign hit = found && !dedup_disable_q;
 
     // choose the victim: lowest empty way, else oldest, lowest on a tie
     logic [1:0] oldest_low;

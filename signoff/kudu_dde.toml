@@ -24,6 +24,15 @@ max = 20874.6
 figure = "power_mw"
 max = 390.5
 
+# One chunk every 64 cycles in every rate pattern of the testbench, and with deduplication off
+[[goal]]
+figure = "bench_max_chunk_interval_cycles"
+max = 64
+
+[[goal]]
+figure = "bench_chunk_interval_disabled_cycles"
+max = 64
+
 # Ports that the specification gives no budget: clocks, resets, scan and mode pins
 [[timing.port]]
 name = "*"
@@ -113,7 +122,7 @@ reason = "status snapshot, held on the engine side from status_request until the
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_registers.hold_combine_timeout", "u_ring.u_registers.hold_verify_timeout",
-  "u_ring.u_registers.hold_reset_epoch"]
+  "u_ring.u_registers.hold_reset_epoch", "u_ring.u_registers.hold_dedup_disable"]
 reason = "configuration, held on the ring side from config_request until the engine acknowledges it"
 
 # Scan
@@ -122,3 +131,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The tests catch a table bank that ignores dedup_disable
+[[fault]]
+patch = "tests/cases/fault_table_bank_ignores_disable.patch"
+fails = "bench"
