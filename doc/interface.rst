@@ -12,8 +12,7 @@ Ports
 =====
 
 Every output is driven from a register, and no input reaches an output without passing a register.
-Payload outputs (``egress_tdata``, ``egress_tuser``, ``descriptor_tdata``) are undefined while their ``tvalid`` is low.
-``egress_tlast`` is low while ``egress_tvalid`` is low.
+Payload outputs (``egress_tdata``, ``egress_tlast``, ``egress_tuser``, ``descriptor_tdata``) are undefined while their ``tvalid`` is low.
 
 Clocks, resets and scan
 -----------------------
@@ -265,7 +264,7 @@ A malformed packet sets ``STATUS.protocol_error`` and is handled as follows:
    * - ``length`` is 0, or the packet crosses a chunk boundary
      - All beats up to ``ingress_tlast`` are taken and discarded. No sector is written.
    * - ``ingress_tlast`` comes early
-     - The sectors completed before it are kept. The sector in progress is left undefined, and its mask bit is not changed, so a first write of that sector leaves it absent and a rewrite leaves undefined data in it. A chunk left with no complete sector is freed within 4 cycles of the packet's last beat and produces no egress chunk and no descriptor. A packet that opens a chunk in those cycles still counts the freed chunk's slot as in use, so with 16 chunks open it flushes the oldest.
+     - The sectors completed before it are kept. The sector in progress is left undefined, and its mask bit is not changed, so a first write of that sector leaves it absent and a rewrite leaves undefined data in it. A chunk left with no complete sector is freed within 4 cycles of the packet's last beat and produces no egress chunk and no descriptor. A packet that opens a chunk in those cycles still counts the freed chunk's slot as in use, so with 16 chunks open it flushes the oldest. In the same way a full chunk counts as open until its completing sector has been written, so a sector for a new chunk LBA whose first beat follows the completing beat by at most 3 idle cycles (more while ingress waits) can still flush the oldest open chunk, and both outcomes are correct.
    * - ``ingress_tlast`` comes late
      - Beats after beat ``8 x length`` are taken and discarded up to ``ingress_tlast``.
 
@@ -429,13 +428,14 @@ Verify responses
 The back end sends one response for each verify chunk, after its last beat.
 Responses may come in any order.
 A response is matched to a chunk by the full tag only.
-It is taken for a verify chunk that has sent its first beat and has not yet been decided.
+It is taken for a verify chunk whose last beat was taken in an earlier cycle and which has not yet been decided.
 Any other response is discarded and sets ``STATUS.late_response``.
 
 The verify time-out of a chunk expires between ``VERIFY_TIMEOUT`` and ``VERIFY_TIMEOUT + 8`` cycles after its last beat was taken.
 A response taken less than ``VERIFY_TIMEOUT`` cycles after the last beat always decides the chunk.
 A response taken more than ``VERIFY_TIMEOUT + 8`` cycles after it is always late.
 Between the two either outcome is correct, and ``timed_out`` in the descriptor shows which one happened.
+A new ``VERIFY_TIMEOUT`` applies at once to every verify chunk that waits, counted from its last beat, and chunks that are already past it then expire one after another in the order they were sent.
 A time-out that falls due while the configuration is being sent again after a reset is taken once the configuration has arrived.
 
 Register ring
@@ -494,7 +494,7 @@ Addresses that are not listed, including addresses that are not a multiple of 4,
      - ``COMBINE_TIMEOUT``
      - RW
      - 4096
-     - Idle ``clk`` cycles after which an open chunk is closed as partial. 0 turns the time-out off.
+     - Idle ``clk`` cycles after which an open chunk is closed as partial, counted at the ports as given below. 0 turns the time-out off.
    * - 0x08
      - ``VERIFY_TIMEOUT``
      - RW
@@ -524,7 +524,7 @@ Addresses that are not listed, including addresses that are not a multiple of 4,
      - ``VERIFY_FAIL_COUNT``
      - RO
      - 0
-     - Verify responses taken with match clear, wrapping
+     - Verify responses with match clear that decided a chunk, wrapping
    * - 0x20
      - ``BUFFER_LATENCY``
      - RO
@@ -592,6 +592,8 @@ The main domain sends each event flag across with the copy, and the ring side se
 ``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT``, ``EPOCH`` and ``CONTROL`` live in the ring domain and are sent to the main domain.
 A write to ``COMBINE_TIMEOUT``, ``VERIFY_TIMEOUT`` or ``CONTROL`` takes effect in the engine within 16 ``ring_clk`` cycles after the last byte of the packet.
 Until then the engine keeps using the value it holds.
+Without waits at ingress, a sector whose first beat follows the chunk's last beat by at most ``COMBINE_TIMEOUT`` + 4 idle cycles joins the chunk, and a later one opens a new chunk.
+While ingress waits for a slot or a bank, the beats it has taken wait in its input FIFO, and the time-out and a full close run from their later write.
 A new ``COMBINE_TIMEOUT`` applies to an open chunk from the next beat written to it.
 A chunk that is already idle keeps counting down from the value loaded at its last write, so it closes no later than that value allows.
 A read of ``CONTROL`` returns the ring side's value, which is the new one in any packet after the write, even while the engine still uses the old one.
@@ -734,7 +736,7 @@ Late or foreign verify responses
 
 A response whose tag matches no undecided verify chunk is discarded and sets ``STATUS.late_response``, with no other effect.
 This covers a response after a time-out, a second response for one chunk, a response from before a reset, and a tag that was never sent.
-A foreign response that happens to carry the tag of an undecided verify chunk is taken as its response, because the engine cannot tell it apart.
+A foreign response that happens to carry the tag of an undecided verify chunk whose last beat was taken in an earlier cycle is taken as its response, because the engine cannot tell it apart.
 
 Back-pressure
 -------------
@@ -743,6 +745,7 @@ Back-pressure
 While ``egress_tready`` is low, slots do not free, and ingress stops once all slots are taken.
 Below four lanes a sector that needs a new slot can also wait while a slot is free, until a bank of closed chunks has drained (specification section Slot allocation and flush).
 While ``descriptor_tready`` is low, commits wait, and ingress stops once 64 chunks lie between close and commit.
+A chunk commits when its descriptor enters the output register, so up to 65 chunks can leave egress before the descriptor of the first is taken.
 Verify responses are taken during either stall.
 The verify time-out counts from the last beat of a chunk, so a stalled egress does not time out chunks that it has not sent.
 

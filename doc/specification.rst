@@ -124,10 +124,13 @@ While its fill bank is full and no bank is wholly free, the allocator therefore 
 A chunk counts as open here until it has its sequence number.
 It takes any free slot only when every other bank holds an open chunk.
 
-When a sector needs a new slot and none is free, ingress holds the sector (``ingress_tready`` low) and acts as follows:
+When a sector needs a new slot and none is free, ingress takes up to four beats of the sector into its input FIFO and then holds it (``ingress_tready`` low), and acts as follows:
 
 * If all 16 slots hold open chunks, the open chunk that was opened first is closed at once as partial, and the sector waits until its slot frees.
 * Otherwise some slots hold closed chunks, and the sector waits for one of them to drain. Nothing is flushed.
+
+A full chunk counts as open until its completing sector has been written.
+A sector for a new chunk LBA whose first beat follows the completing beat by at most 3 idle cycles (more while ingress waits) can therefore still flush the oldest open chunk, and both outcomes are correct.
 
 A sector that waits for a draining bank below four lanes is held in the same way, and nothing is flushed.
 
@@ -380,7 +383,9 @@ One chunk every 64 cycles is sustained for this traffic:
 * ``egress_tready`` and ``descriptor_tready`` high
 
 The figure is the mean interval between descriptors after the first 32 chunks.
-After an output stall ends, the interval returns to 64 cycles, and no chunk is split by the stall.
+After an output stall ends, the interval returns to 64 cycles.
+A stall shorter than ``COMBINE_TIMEOUT`` splits no chunk.
+During a longer one the combining time-out keeps running, and it can close open chunks as partial (for example, those of streams out of phase).
 
 The target is not promised for more than four open streams, partial chunks, rewrites, or duplicate chunks, except in the case below.
 A verify chunk keeps its commit-queue entry until its response arrives, and 16 of the 64 entries can belong to chunks still in the buffer.
