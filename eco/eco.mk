@@ -40,10 +40,10 @@ endef
 $(eval $(call eco_stamp,src,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.txt) model/kudu_model.py))
 $(eval $(call eco_stamp,netlist,flow/eco_dedup.tcl $(layout_corners) $(BUILD_DIR)/synth/kudu_dde.v,LAYOUT_VERSION \
   ECO_NETLIST_FLOP ECO_FLAVOUR ECO_HIT_AND ECO_HIT_OR))
-$(eval $(call eco_stamp,layout,flow/eco_dedup.tcl $(layout_corners) $(ECO_DIR)/kudu_dde.func.sdc \
+$(eval $(call eco_stamp,layout,flow/eco_dedup.tcl $(layout_corners) $(ROUTE_CHECKS_TCL) $(ECO_DIR)/kudu_dde.func.sdc \
   constraints/kudu_dde_eco.func.sdc \
   $(ECO_DIR)/kudu_dde.shift.sdc $(BUILD_DIR)/13_final.odb,LAYOUT_VERSION ECO_FLOP ECO_FLAVOUR ECO_HIT_AND ECO_HIT_OR \
-  ECO_HOLD_MARGIN RCX_RULES FILL_CELLS))
+  ECO_HOLD_MARGIN RCX_RULES FILL_CELLS LISTED_ROUTING_MISSES))
 
 # Copy the sources and apply the patches
 eco-src: $(eco_src)/applied

@@ -20,6 +20,10 @@ export CLOCK_INSERTION_LIMIT HOLD_BUFFER_LIMIT HOLD_BUFFER_CLOCK_LIMIT
 # A check over its limit passes on only as a miss listed in signoff/pending under its own key
 listed_miss = grep -q "^$(1) " signoff/pending 2>/dev/null
 
+# The routed stages stop on router violations (router_drc) and wiring faults (wiring) unless signoff/pending lists
+# them, and run again when these rows come or go
+LISTED_ROUTING_MISSES := $(shell grep -oE '^(router_drc|wiring) ' signoff/pending 2>/dev/null)
+
 # Farthest buffer and table banks from the south port registers, which the latency run of the testbench must measure,
 # both in its own run list and in the sign-off's
 farthest-banks: $(BUILD_DIR)/$(TIMING_STAGE).odb

@@ -1,6 +1,7 @@
 # kudu_dde timing repair on the routed design
 
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(ROUTE_CHECKS_TCL)
 load_stage 11_route
 set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
@@ -35,10 +36,12 @@ report_worst_slack -max
 # Repair what extraction shows, reroute and extract again
 source $::env(ROUTED_REPAIR_TCL)
 
-# Check the result
+# Check the result, and stop on router violations and wiring faults that signoff/pending does not list
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_eco.rpt
-puts "wiring faults: [check_wiring]"
+file delete $report_dir/eco_drc.rpt
+report_route_violations $report_dir/eco_drc.rpt
+check_routing $report_dir/eco_drc.rpt $build_dir/12_eco.failed.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_clock_skew
 report_worst_slack -max

@@ -1,6 +1,7 @@
 # kudu_dde release 1.2 ECO: dedup_disable
 
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(ROUTE_CHECKS_TCL)
 set eco_dir $::env(ECO_DIR)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
@@ -494,11 +495,14 @@ foreach net [lsort -unique $touched] {
 global_route -end_incremental
 check_placement -verbose
 
-# Route the changed nets
+# Route the changed nets, with no report left from an earlier run
+file delete $report_dir/eco_route_drc.rpt
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-puts "router DRC count: [llength [regexp -all -inline -line {^\s*violation type} [read [open $report_dir/eco_route_drc.rpt]]]]"
 filler_placement $::env(FILL_CELLS)
 global_connect
+
+# Stop on router violations and wiring faults that signoff/pending does not list
+check_routing $report_dir/eco_route_drc.rpt $eco_dir/13_final.failed.odb
 
 # Give the old cells and nets back their status, and count any cell that moved
 set moved 0

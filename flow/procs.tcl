@@ -142,3 +142,73 @@ proc next_flop {net} {
   }
   return [lindex $found 0]
 }
+
+# Count the violations in a report of the router, one type, sources and box each
+# A missing report, or a line of another form, stops the stage, so that a report that was not read never counts as
+# clean. The router writes an empty report when no violation is left.
+proc router_violations {report} {
+  if {![file isfile $report]} {
+    error "router DRC report $report is missing"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set count 0
+  set boxes 0
+  foreach line [split $text \n] {
+    if {[regexp {^violation type: \S} $line]} {
+      incr count
+    } elseif {[regexp {^\tbbox = .* on Layer \S+$} $line]} {
+      incr boxes
+    } elseif {![regexp {^\tsrcs: |^\s*$} $line]} {
+      error "router DRC report $report: line not understood: $line"
+    }
+  }
+  if {$boxes != $count} {
+    error "router DRC report $report: $count violations with $boxes boxes"
+  }
+  return $count
+}
+
+# Tell whether signoff/pending lists a miss under its key, as the make checks do
+proc listed_miss {key} {
+  if {![file isfile signoff/pending]} {
+    return 0
+  }
+  set file [open signoff/pending]
+  set text [read $file]
+  close $file
+  return [regexp -line "^$key " $text]
+}
+
+# Stop a routed stage on router violations (router_drc) or wiring faults (wiring) that signoff/pending does not list
+# The database then goes to the file given, if any, for diagnosis, and never under the stage's own name.
+proc check_routing {drc_report failed_db} {
+  if {$failed_db ne ""} {
+    file delete $failed_db
+  }
+  set counts [dict create router_drc [router_violations $drc_report] wiring [wiring_faults]]
+  puts "router DRC count: [dict get $counts router_drc]"
+  puts "wiring faults: [dict get $counts wiring]"
+  set misses {}
+  dict for {key count} $counts {
+    if {![string is integer -strict $count]} {
+      error "$key check gave no count: $count"
+    }
+    if {$count == 0} {
+      continue
+    }
+    if {[listed_miss $key]} {
+      puts "$key: $count, a miss listed in signoff/pending"
+    } else {
+      lappend misses "$key $count"
+    }
+  }
+  if {![llength $misses]} {
+    return
+  }
+  if {$failed_db ne ""} {
+    write_db $failed_db
+  }
+  error "routing check failed, not listed in signoff/pending: [join $misses {, }]"
+}

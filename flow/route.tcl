@@ -1,6 +1,7 @@
 # kudu_dde detailed routing
 
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(ROUTE_CHECKS_TCL)
 load_stage 10_groute
 set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
@@ -11,13 +12,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Route in detail and count the violations left
+# Route in detail, with no report left from an earlier run
+file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-puts "router DRC count: [llength [regexp -all -inline -line {^\s*violation type} [read [open $report_dir/route_drc.rpt]]]]"
 
-# Check antennas and wiring
+# Check antennas
 check_antennas -report_file $report_dir/antenna.rpt
-check_wiring
+
+# Stop on router violations and wiring faults that signoff/pending does not list
+check_routing $report_dir/route_drc.rpt $build_dir/11_route.failed.odb
 
 save_stage 11_route
-

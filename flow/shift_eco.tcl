@@ -1,6 +1,7 @@
 # kudu_dde repair of the routed design in shift mode
 
 source [file join [file dirname [info script]] corners.tcl]
+source $::env(ROUTE_CHECKS_TCL)
 load_stage 12_eco 1 $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
@@ -16,10 +17,12 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair, reroute and extract again
 source $::env(ROUTED_REPAIR_TCL)
 
-# Check the result
+# Check the result, and stop on router violations and wiring faults that signoff/pending does not list
 check_placement -verbose
 check_antennas -report_file $report_dir/antenna_final.rpt
-puts "wiring faults: [check_wiring]"
+file delete $report_dir/final_drc.rpt
+report_route_violations $report_dir/final_drc.rpt
+check_routing $report_dir/final_drc.rpt $build_dir/13_final.failed.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef
 report_worst_slack -max
