@@ -8,7 +8,7 @@ timing_spef = $(BUILD_DIR)/final.spef
 endif
 
 .PHONY: clock-report clock-report-fail bank-slack check-floorplan-bad hold-buffers hold-buffers-fail farthest-banks \
-  farthest-banks-fail
+  farthest-banks-fail route-checks-fail
 
 # Limits of release 1.1: clk insertion at SS at the latest register (ps), and hold buffers in all and on
 # register-to-register paths inside clk
@@ -113,3 +113,15 @@ hold-buffers-fail: $(BUILD_DIR)/$(TIMING_STAGE).odb
 	fi
 	@grep -o "[0-9]* hold buffers, .* are over the limits" $(BUILD_DIR)/logs/hold_buffers_fail.log | head -1
 	@echo "hold-buffers-fail: the count failed as it must"
+
+# The routed stages' check of router violations and wiring on the route stage's database, clean and with bad inputs:
+# a router report with one violation, none, one in another form, and one net's wiring removed, each of which it must
+# reject
+ROUTE_CHECK_STAGE ?= 11_route
+route-checks-fail: $(BUILD_DIR)/$(ROUTE_CHECK_STAGE).odb
+	@mkdir -p $(BUILD_DIR)/logs
+	@ROUTE_CHECK_STAGE=$(ROUTE_CHECK_STAGE) $(layout_run) -log $(BUILD_DIR)/logs/route_checks_fail.log \
+	  flow/route_checks_fail.tcl > /dev/null 2>&1 || { tail -30 $(BUILD_DIR)/logs/route_checks_fail.log; exit 1; }
+	@grep -E "^(routed stage, clean report|one violation|no report|report in another form|wiring of .* removed): " \
+	  $(BUILD_DIR)/logs/route_checks_fail.log
+	@echo "route-checks-fail: the routing check failed on each bad input as it must"
