@@ -223,6 +223,7 @@ ci:
 	python3 model/kudu_model.py
 	$(MAKE) reset-x reset-x-fail
 	$(MAKE) shift_eco
+	$(MAKE) route-checks-fail
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early
 	$(MAKE) equiv equiv-final
