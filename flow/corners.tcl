@@ -20,10 +20,13 @@ proc save_stage {name} {
 }
 
 # Load a stage, with port budgets from the tree once it is built and clock wires on the tree's layer
+# With no constraints named, the caller reads them later.
 proc load_stage {name {tree_built 1} {sdc ""}} {
   read_db $::build_dir/$name.odb
   set ::clock_tree_built $tree_built
-  read_sdc [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
+  if {$sdc ne "none"} {
+    read_sdc [expr {$sdc eq "" ? $::env(FUNC_SDC) : $sdc}]
+  }
   source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   set_dont_use $::env(DONT_USE_CELLS)

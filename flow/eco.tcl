@@ -2,14 +2,18 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(ROUTE_CHECKS_TCL)
-load_stage 11_route
-set_propagated_clock [all_clocks]
+load_stage 11_route 1 none
 set report_dir $build_dir/reports
 
 # Time the routed design on extracted parasitics
+# The constraints are read once the wires are extracted, because the port budgets count from the register at the mean
+# clock arrival, which the timer picks when it reads them. Read before, it picks one by the tree's cells alone, up to
+# 20 ps earlier than the one that the sign-off picks on extracted wires.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/11_route.spef
 read_spef $build_dir/11_route.spef
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

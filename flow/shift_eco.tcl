@@ -2,14 +2,15 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(ROUTE_CHECKS_TCL)
-load_stage 12_eco 1 $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+load_stage 12_eco 1 none
 set report_dir $build_dir/reports
 
-# Time shift mode on extracted parasitics
+# Time shift mode on extracted parasitics, with the constraints read after extraction as in the functional repair
 # The functional constraints hold scan_en at 0, which hides the slew of its tree, and leave rst_n without a hold
 # check, which the tester's synchronous reset has. Both are repaired here.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
