@@ -9,6 +9,8 @@ set report_dir $build_dir/reports
 # The functional constraints hold scan_en at 0, which hides the slew of its tree, and leave rst_n without a hold
 # check, which the tester's synchronous reset has. Both are repaired here.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/12_eco.spef
+read_spef $build_dir/12_eco.spef
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
