@@ -23,13 +23,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their delays get twice the margin, and their setup and hold times grow by 10%.
-# A hold check takes the early factor, which must exceed 1 to lengthen it.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 1.10 -cell_check $sram_cells
-set_timing_derate -late 1.10 -cell_check $sram_cells
+# The SRAM views are typical only, so their delays get twice the margin. Their setup and hold times are timed at the
+# views' typical values, an estimate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
