@@ -1,15 +1,14 @@
 # kudu_dde global routing
 
 source [file join [file dirname [info script]] corners.tcl]
-load_stage 9_cts 1 none
+load_stage 9_cts
+set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Route globally, and read the constraints on the global routes' parasitics, as the routed stages do
+# Route globally
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_groute.rpt -verbose
 estimate_parasitics -global_routing
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
