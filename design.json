@@ -71,7 +71,7 @@
       "+test=sweep +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",
-      "+test=dedup_disable +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=dedup_disable +seed=12 +watchdog_cycles=1000000 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

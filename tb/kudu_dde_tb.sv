@@ -3280,6 +3280,99 @@ module kudu_dde_tb;
       fail($sformatf("rate: %0d verify chunks while dedup_disable was set", verify_chunks_total - verify_before));
   endtask
 
+  // Full-rate streams interleaved by sector, all unique, with stream s joining the round robin s x offset
+  // packets after stream 0, so that the streams complete their chunks at different sectors. Stream s has
+  // stream field 0x10 + s and writes chunks from lba_of(region + s, 0) on. Measured as in workload, with
+  // the same output stall and recovery.
+  task automatic case_offset_rate(input int streams, input int offset, input int region, output real steady);
+    ChunkContent contents [4];
+    int          chunks;
+    int          rounds;
+    int          position;
+    int          start;
+    int          window;
+    int          rounded;
+    int          recovery_start;
+    real         after;
+    longint      stall_end;
+    localparam int WARM = 32;
+    localparam int MEASURED = 160;
+    localparam int STALL_CYCLES = 280;
+    localparam int RECOVERY_BOUND = 1024;
+    localparam int REPEAT = (4 % NUM_LANES == 0) ? 4 : 4 * NUM_LANES;
+    localparam int RECOVERY_WINDOW = 32 - 32 % REPEAT;
+
+    note($sformatf("CASE rate: %0d streams by sector, stream s joins %0d x s packets after stream 0", streams, offset));
+    ingress_gap_pct = 0;
+    egress_ready_pct = 100;
+    descriptor_ready_pct = 100;
+
+    // Queue every packet. Each stream writes enough chunks that all streams still run at the end of the
+    // recovery window.
+    chunks = WARM + MEASURED + (STALL_CYCLES + RECOVERY_BOUND) / CHUNK_CYCLES + RECOVERY_WINDOW + 24;
+    chunks = (chunks + streams - 1) / streams + offset;
+    rounds = 8 * chunks + (streams - 1) * offset;
+    start = descriptors_total;
+    for (int round = 0; round < rounds; round++) begin
+      for (int s = 0; s < streams; s++) begin
+        position = round - s * offset;
+        if (position >= 0 && position < 8 * chunks) begin
+          if (position % 8 == 0) contents[s] = fresh_content();
+          queue_sector(lba_of(region + s, position / 8), position % 8, 8'(8'h10 + s), contents[s].key[position % 8]);
+        end
+      end
+    end
+
+    // steady state
+    wait_descriptors(start + WARM + MEASURED, 40 * (WARM + MEASURED) * CHUNK_CYCLES, "offset rate");
+    window = MEASURED - MEASURED % REPEAT;
+    steady = interval(start + WARM, window);
+    rounded = int'(steady);
+    note($sformatf("rate: %0d streams, offset %0d, %0.2f cycles per chunk over %0d chunks after %0d warm-up", streams,
+                   offset, steady, window, WARM));
+    if (rounded > CHUNK_CYCLES || rounded < int'($floor(CHUNK_INTERVAL))) begin
+      fail($sformatf("offset rate: %0d streams, offset %0d, chunk interval %0.2f cycles, expected %0.2f with NUM_LANES %0d",
+                     streams, offset, steady, CHUNK_INTERVAL, NUM_LANES));
+    end
+
+    // output stall and recovery
+    egress_stall_until = cycle + STALL_CYCLES;
+    stall_end = egress_stall_until;
+    while (cycle < stall_end + RECOVERY_BOUND) @(posedge clk);
+    recovery_start = descriptors_total;
+    wait_descriptors(recovery_start + RECOVERY_WINDOW + 1, 40 * RECOVERY_WINDOW * CHUNK_CYCLES, "offset recovery");
+    after = interval(recovery_start + 1, RECOVERY_WINDOW);
+    note($sformatf("rate: %0.2f cycles per chunk over %0d chunks from %0d cycles after a stall of %0d", after,
+                   RECOVERY_WINDOW, RECOVERY_BOUND, STALL_CYCLES));
+    if (int'(after) > CHUNK_CYCLES) begin
+      fail($sformatf("offset rate: %0d streams, offset %0d, interval %0.2f cycles after the output stall, expected %0.2f",
+                     streams, offset, after, CHUNK_INTERVAL));
+    end
+    wait_idle(40 * chunks * streams * CHUNK_CYCLES, "offset rate");
+    descriptor_log.delete();
+  endtask
+
+  // Three streams in step, then two to four streams with every offset from 1 to 7 packets. The worst
+  // pattern gives the figure, rounded as in workload.
+  task automatic case_offset_rates();
+    real steady;
+    real worst;
+    int  region;
+
+    case_offset_rate(3, 0, 0, steady);
+    worst = steady;
+    region = 100;
+    for (int streams = 2; streams <= 4; streams++) begin
+      for (int offset = 1; offset <= 7; offset++) begin
+        case_offset_rate(streams, offset, region, steady);
+        if (steady > worst) worst = steady;
+        region += 4;
+      end
+    end
+    note($sformatf("rate: worst of 22 offset patterns %0.2f cycles per chunk", worst));
+    $display("FIGURE chunk_interval_cycles %0d", int'(worst));
+  endtask
+
   // ---------------------------------------------------------------------------
   // run selection
 
@@ -3389,11 +3482,16 @@ module kudu_dde_tb;
       "disable_rate": begin
         case_disable_rate();
       end
+      "offsets": begin
+        configure(4096, 20000);
+        case_offset_rates();
+      end
       "dedup_disable": begin
         configure(4096, 20000);
         case_control_register();
         case_disable_rate();
         set_dedup_disable(0, "after rate");
+        case_offset_rates();
         case_dedup_disable();
         case_dedup_switch();
         case_disable_same_bucket();
