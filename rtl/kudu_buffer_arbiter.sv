@@ -67,16 +67,11 @@ module kudu_buffer_arbiter #(
     end
   end
 
-  // Let a lane go ahead of egress below four lanes, where the lanes set the chunk rate.
-  localparam bit LANES_BEFORE_EGRESS = NUM_LANES < 4;
-
-  // find lanes whose bank is not taken
+  // find lanes whose bank ingress does not take
   logic [NUM_LANES-1:0] lane_eligible;
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_eligible
-    assign lane_eligible[lane] = lane_valid[lane]
-                               & ~(~LANES_BEFORE_EGRESS & egress_valid & (lane_bank[lane] == egress_bank))
-                               & ~(write_valid & (lane_bank[lane] == write_bank));
+    assign lane_eligible[lane] = lane_valid[lane] & ~(write_valid & (lane_bank[lane] == write_bank));
   end
 
   // pick a lane round-robin
@@ -102,7 +97,8 @@ module kudu_buffer_arbiter #(
     end
   end
 
-  // egress, then ingress, unless a lane is urgent or goes first
+  // A granted lane goes ahead of egress, and egress ahead of ingress. A lane reads no faster than one word
+  // in four cycles, so a cycle that it waits delays its chunk for good.
   logic urgent_on_egress;
   logic urgent_on_write;
   logic lane_on_egress;
@@ -117,7 +113,7 @@ module kudu_buffer_arbiter #(
     end
   end
 
-  assign egress_ready = ~urgent_on_egress & ~(LANES_BEFORE_EGRESS & lane_on_egress);
+  assign egress_ready = ~urgent_on_egress & ~lane_on_egress;
   assign write_ready = ~urgent_on_write & ~(egress_valid & (egress_bank == write_bank));
 
 endmodule
