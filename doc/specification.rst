@@ -154,24 +154,26 @@ Conflicts are avoided by rotating the banks.
 With the allocation rule above, ingress fills one bank in each period of 256 cycles, the lanes read the bank filled in the period before, egress drains the bank before that, and the fourth bank absorbs the delay between hashing and draining.
 A lane takes any closed chunk as soon as it is free, oldest first, and does not wait for the rest of its bank to close.
 
-Where ports do meet in one bank, each bank serves them in this order:
+Where ports do meet in one bank, a lane request that has waited 256 cycles or more is served first.
+Otherwise each bank follows these rules, and one lane request is accepted in each cycle:
 
-1. a lane request that has waited 256 cycles or more
-2. egress
-3. ingress
-4. the other lane requests
+* egress goes ahead of ingress
+* ingress goes ahead of the lanes
+* a lane goes ahead of egress
 
-Egress goes first because draining is what frees slots and lets the rotation move on.
+Where ingress, egress and a lane that is not promoted meet in one bank, the lane waits for ingress, so egress is served.
+
+Egress goes ahead of ingress because draining is what frees slots and lets the rotation move on.
 Ingress goes ahead of the lanes because a closed chunk sits in the bank that ingress is still filling.
 With one host stream, the chunk in position 0 closes while ingress writes position 1 of the same bank.
 If the lanes went first, ingress would stall there at every close and the rotation would not form (about 105 cycles per chunk for one stream).
 With ingress ahead, the lane reads that bank once ingress has moved on, which takes at most 192 cycles, so the 256-cycle promotion does not fire in the rotation.
 The promotion bounds the wait of a lane under irregular traffic, where ingress can keep writing the same bank for longer than one period.
 
-Below four lanes a lane request also goes ahead of egress, and ingress still goes ahead of the lane.
-The lanes then set the chunk rate, so every cycle that a lane waits is lost, while egress needs at most three quarters of the cycles of a bank.
-Where ingress, egress and a lane that is not promoted meet in one bank, egress is served.
-The 256-cycle promotion is the same at every lane count.
+A lane goes ahead of egress because it reads no faster than one word in four cycles, so a cycle that it waits delays its chunk for good.
+When three streams take turns by sector, or streams are out of phase (section Throughput), a bank holds chunks that close at different times, and the lanes and egress meet in it.
+If egress went first there, the lanes would wait for egress, ingress would then open chunks in the bank that egress drains, and the rate would settle between 77 and 87 cycles per chunk.
+These rules and the 256-cycle promotion are the same at every lane count.
 
 The slot can be reused only after egress has sent its last word.
 A lane reads only closed chunks and ingress writes only open ones, so no read and write of the same word can meet.
@@ -377,7 +379,8 @@ Throughput
 
 One chunk every 64 cycles is sustained for this traffic:
 
-* up to four host streams, each writing whole chunks sector by sector in LBA order, interleaved by sector or by chunk
+* up to four host streams, each writing whole chunks sector by sector in LBA order
+* the streams take turns in a fixed order, by chunk or by sector, and by sector stream i may join the turns i x k packets after stream 0, for k from 0 to 7, so that the streams complete their chunks at different sectors
 * ``ingress_tvalid`` held high
 * all chunks unique
 * ``egress_tready`` and ``descriptor_tready`` high
@@ -387,7 +390,7 @@ After an output stall ends, the interval returns to 64 cycles.
 A stall shorter than ``COMBINE_TIMEOUT`` splits no chunk.
 During a longer one the combining time-out keeps running, and it can close open chunks as partial (for example, those of streams out of phase).
 
-The target is not promised for more than four open streams, partial chunks, rewrites, or duplicate chunks, except in the case below.
+The target is not promised for streams that take turns in random order, more than four open streams, partial chunks, rewrites, or duplicate chunks, except in the case below.
 A verify chunk keeps its commit-queue entry until its response arrives, and 16 of the 64 entries can belong to chunks still in the buffer.
 A back end that answers verifies later than about 48 chunk times (3,000 cycles, 2 us) after the last word therefore slows ingress when all chunks are duplicates (estimate).
 
@@ -407,9 +410,9 @@ A lane hashes one chunk in 256 cycles, so the sustained interval is ``256 / NUM_
 Lanes are not cut to reach a cell count.
 The outline is sized for four lanes, so at fewer lanes you get a lower utilization in the same outline.
 
-Below four lanes the buffer follows the two rules for fewer lanes in sections Slot allocation and flush and Bank rotation and arbitration.
-Without them a lane waits for egress and ingress on its bank, and the rotation does not form.
-At four lanes neither rule applies, and the logic is the same as without them.
+Below four lanes the allocator also waits for a draining bank (section Slot allocation and flush).
+Without the wait a chunk opens beside closed chunks that egress still drains, and the rotation does not form.
+At four lanes the allocator does not wait, because the wait changes none of the patterns of section Throughput there and leaves more partial chunks under random traffic.
 
 The intervals below are from ``make -f tools/bench.mk bench-lanes`` and, at four lanes, ``make -f tools/bench.mk bench``.
 
@@ -964,6 +967,8 @@ The self-checking testbench is written from this specification and the interface
      - Random traffic with random ``egress_tready``, ``descriptor_tready``, ingress gaps and response delays, two seeds.
    * - ``dedup_disable`` (release 1.2)
      - From a random start state: ``CONTROL`` as a register (reset value, bit 0 read back in the next packet, bits 31:1 zero, writes to other nodes and addresses ignored, a read during ``rst_n``). The rate with the bit set and every chunk a copy of one entry, measured as in ``workload``, which prints ``FIGURE chunk_interval_disabled_cycles``. Two buckets in every bank filled with the bit clear, copies and new repeated chunks all unique with it set, and all hit once it is cleared again, some on entries inserted while it was set. Random duplicates under back-pressure while ``CONTROL`` is set and cleared nine times. A write swept across the probes of two copies and an older entry in one bucket. Two verify chunks waiting while the bit is set, one answered and one left to time out. A ring reset alone, a main reset alone, a write at 18 points of the resend after ``rst_n``, and both resets together. Each duplicate is judged at its descriptor, with either outcome accepted only inside the window of a write or a ring reset (interface document, section A CONTROL write and probes in flight). Each case also has a run of its own (``control``, ``disable``, ``disable_rate``, ``disable_switch``, ``disable_meet``, ``disable_reset``), which the sign-off's limit of twelve runs leaves out of its list.
+   * - ``offsets``
+     - Three streams that take turns by sector in step (stream fields 0x10 to 0x12, chunk LBAs from 0x1000, 0x101000 and 0x201000), then two, three and four streams in which stream i joins the turns i x k packets after stream 0, for k from 1 to 7, all at full rate and all chunks unique. Each of the 22 patterns is measured as in ``workload``, with the same output stall, and prints its interval. The worst prints ``FIGURE chunk_interval_cycles``, rounded as in ``workload``. The sign-off's limit of twelve runs puts the patterns inside the ``dedup_disable`` run, after its rate.
    * - ``proof-release`` (formal)
      - The ``slot_closing`` term of slot 2 in the release condition of ``kudu_ingress_slots`` cannot change the release: slot 2 is never closing while idle with no sector written. Six k-induction stages in sby (smtbmc with yices, and z3 for the stage that keeps one matchable chunk per LBA), each assuming the ones before, with chunk LBAs limited to 32 values, which gives every pattern of equal and unequal LBAs among the 23 held at once (``make -f tests/formal/formal.mk proof-release``).
    * - ``proof-probe`` (formal)
