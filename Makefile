@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units image-clock early check-floorplan ci signoff clean FORCE
+.PHONY: all testbench synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units image-clock early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -74,6 +74,20 @@ $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(RO
   $(BUILD_DIR)/11_route.odb,RCX_RULES CLOCK_GATE_DONT_USE GATE_ENABLE_SLACK LISTED_ROUTING_MISSES))
 $(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(ROUTE_CHECKS_TCL) $(SHIFT_SDC) \
   $(BUILD_DIR)/12_eco.odb,RCX_RULES CLOCK_GATE_DONT_USE LISTED_ROUTING_MISSES))
+
+# Testbench of release 1.2
+# The testbench of release 1.1 is locked, so the tests that release 1.2 adds are a patch that make applies to a copy.
+TESTBENCH_DIR = $(BUILD_DIR)/testbench
+TESTBENCH_FILES = $(sort $(wildcard tb/*.sv tb/*.txt))
+$(eval $(call stamp,testbench,eco/tb.patch $(TESTBENCH_FILES)))
+
+testbench: $(TESTBENCH_DIR)/applied
+$(TESTBENCH_DIR)/applied: $(stamps)/testbench.sha
+	rm -rf $(TESTBENCH_DIR)
+	mkdir -p $(TESTBENCH_DIR)
+	cp -r tb $(TESTBENCH_DIR)/
+	patch -d $(TESTBENCH_DIR) -p1 --no-backup-if-mismatch -s < eco/tb.patch
+	touch $@
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/kudu_dde.v
@@ -219,6 +233,7 @@ early: $(BUILD_DIR)/7_resize.odb
 # structure check. Its other checks of the routed design (layout, slack, electrical, constraints and clocks) take
 # over an hour, so they run under make signoff only.
 ci:
+	$(MAKE) testbench
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
 	$(MAKE) reset-x reset-x-fail
@@ -235,12 +250,14 @@ ci:
 # sign-off on the routed design. It runs outside CI.
 signoff:
 	@test -n "$(RUN_NAME)" || { echo "signoff: give the run's name, as in make signoff RUN_NAME=r3"; exit 1; }
+	$(MAKE) testbench
 	$(MAKE) gds image-routed image-units views
 	$(MAKE) check-floorplan check-floorplan-bad PIN_TABLE=$(BUILD_DIR)/views/south_pins.csv \
 	  PIN_ABSTRACT=$(BUILD_DIR)/views/kudu_dde.lef
 	$(MAKE) reset-x reset-x-fail scan-shift scan-shift-fail equiv equiv-final equiv-final-fail
 	$(MAKE) clock-report clock-report-fail bank-slack hold-buffers hold-buffers-fail farthest-banks farthest-banks-fail
-	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS)
+	$(MAKE) -f tools/bench.mk bench-long bench-lanes BENCH_THREADS=$(THREADS) BENCH_TB=$(TESTBENCH_DIR)/tb \
+	  BENCH_LANE_RUNS=$(TESTBENCH_DIR)/tb/runs_lanes.txt
 	$(MAKE) -f tests/formal/formal.mk proof proof-fail
 	signoff run signoff/kudu_dde.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff
 

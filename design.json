@@ -53,8 +53,8 @@
   "bench": {
     "top": "kudu_dde_tb",
     "files": [
-      "tb/kudu_tb_pkg.sv",
-      "tb/kudu_dde_tb.sv"
+      "build/kudu_dde/testbench/tb/kudu_tb_pkg.sv",
+      "build/kudu_dde/testbench/tb/kudu_dde_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -777,6 +777,7 @@ Midway between early and late arrival, as ``make clock-report`` gives it, this i
 Release 1.1 set a target of 300 ps, which would need two levels fewer.
 Three attempts to reach it are in the record of the clock tree trials of release 1.1: the gates split under one balanced tree, the upper nets at double width and spacing, and fewer leaf drivers through larger leaf clusters, larger tree buffers or fewer gate copies.
 The best was 356 ps, with gate clusters of 32 registers, which keep more hold buffers than their limit.
+The layout of release 1.2 (run r10) reaches 401 ps at SS at the latest register, over this budget, where the layout of release 1.1 reached 365 ps with about as many leaf buffers.
 ``make clock-report`` fails when the latest ``clk`` register arrives later than 300 ps at SS, and the miss is listed until a tree meets it.
 
 With 5% early and late derates, each picosecond of tree that two registers do not share costs about 0.1 ps of setup and of hold.
@@ -923,8 +924,7 @@ Once the clock tree is built, each chain keeps its flops and is reordered by clo
      - Ring-domain flops
 
 No chain changes clock, so no lockup latches are needed.
-With 28,075 scan flops, chains 0 to 22 hold 1,204 or 1,205 flops and chain 23 holds 371.
-The ECO of release 1.2 adds 11 scan flops, each stitched in ahead of the nearest flop of a chain, the nine of ``clk`` into nine of the chains that hold 1,204 and the two of ``ring_clk`` into chain 23, so the ``clk`` chains stay within one flop of each other (1,204 or 1,205) and chain 23 holds 373.
+With 28,086 scan flops, chains 0 to 22 hold 1,204 or 1,205 flops and chain 23 holds 373.
 In mode ``shift`` both clocks run at 10 ns from the tester, and ``scan_en`` gets a buffer tree.
 
 Verification
@@ -976,7 +976,7 @@ The self-checking testbench is written from this specification and the interface
    * - ``proof-writeback`` (formal)
      - No read of a table bank goes ahead of the write-back of the miss before it, and every miss writes its tag, its reference as given in the result, and age 1 into the probed bucket. k-induction in sby (smtbmc with yices) on the table with four free lanes, a free ``result_ready`` and a clear that may end after any number of cycles (``make -f tests/formal/formal.mk proof-writeback``, 24 s). A copy of the table that lets a bank be granted in the cycle its result is taken fails it at the first such grant.
    * - ``bench-lanes`` (outside the sign-off's run list)
-     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs ``tb/runs_lanes.txt`` and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). At three lanes the lanes run in step and the descriptors repeat every 12 chunks (1,024 cycles), so the rate is taken over 60 and 24 chunks instead of 64 and 32. ``make signoff`` runs it.
+     - The testbench built with the define ``KUDU_NUM_LANES`` at 1, 2 and 3 lanes runs the list of lanes runs (``runs_lanes.txt`` of the testbench of release 1.2) and expects 256 / ``NUM_LANES`` cycles per chunk, and not less than 64 (``make -f tools/bench.mk bench-lanes``). At three lanes the lanes run in step and the descriptors repeat every 12 chunks (1,024 cycles), so the rate is taken over 60 and 24 chunks instead of 64 and 32. ``make signoff`` runs it.
    * - ``counters`` (long)
      - ``PARTIAL_COUNT`` and the other counters read at 65,535, 65,536 and 65,537 partial commits, across the carry between the 16-bit halves of a counter (1.05 million cycles, 19.7 s in Verilator). It is listed in ``tb/runs_long.txt`` outside the sign-off's run list, and ``make signoff`` runs it.
 

@@ -1,6 +1,6 @@
 --- a/tb/kudu_dde_tb.sv
 +++ b/tb/kudu_dde_tb.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,7 @@ module kudu_dde_tb;
    localparam bit [7:0] REG_BUFFER_LATENCY = 8'h20;
    localparam bit [7:0] REG_PROBE_LATENCY = 8'h24;
    localparam bit [7:0] REG_EPOCH = 8'h28;
@@ -8,7 +8,7 @@
    localparam bit [31:0] ID_VALUE = 32'h4B444445;
  
    // Set a lane count below four with the define KUDU_NUM_LANES. Without it the engine is instantiated with no
-@@ -217,6 +218,8 @@
+@@ -217,6 +218,8 @@ module kudu_dde_tb;
      int         response = -1;
      longint     response_cycle = 0;
      bit         held = 0;
@@ -17,7 +17,7 @@
    endclass
  
    class DescriptorEvent;
-@@ -280,6 +283,7 @@
+@@ -280,6 +283,7 @@ module kudu_dde_tb;
    int descriptors_total = 0;
    int egress_chunks_total = 0;
    int hits_total = 0;
@@ -25,7 +25,7 @@
    bit [2:0] status_expected = 0;
    bit [2:0] status_unknown = 0;
    int expected_reset_epoch = 0;
-@@ -288,6 +292,32 @@
+@@ -288,6 +292,32 @@ module kudu_dde_tb;
    int combine_timeout_cfg = 4096;
    int verify_timeout_cfg = 65536;
  
@@ -58,7 +58,7 @@
    // reset windows: outputs are not judged while a main reset is in progress
    bit     main_reset_active = 0;
    bit     ring_reset_active = 0;
-@@ -309,6 +339,7 @@
+@@ -309,6 +339,7 @@ module kudu_dde_tb;
    Random rng_egress = new(64'd3);
    Random rng_descriptor = new(64'd4);
    Random rng_verify = new(64'd5);
@@ -66,10 +66,11 @@
  
    // traffic shaping knobs
    int     ingress_gap_pct = 0;
-@@ -543,6 +574,61 @@
+@@ -542,6 +573,61 @@ module kudu_dde_tb;
+     reference_seen[reference] = 1;
    endfunction
  
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
 +  // dedup_disable windows
 +
 +  // Open a change of the engine's dedup_disable. Its window stays open until the caller closes it.
@@ -124,11 +125,10 @@
 +    end
 +  endfunction
 +
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
    // egress sink and verify back end
  
-   EgressChunk egress_current;
-@@ -554,6 +640,7 @@
+@@ -554,6 +640,7 @@ module kudu_dde_tb;
    bit         egress_last_tlast = 0;
    int         egress_dip_left = 0;
    int         egress_dip_offset = 0;
@@ -136,7 +136,7 @@
    Response    response_queue [$];
  
    function automatic void schedule_response(EgressChunk chunk, bit match, int delay);
-@@ -608,11 +695,19 @@
+@@ -608,11 +695,19 @@ module kudu_dde_tb;
      way = table_lookup(chunk.fp);
      label = $sformatf("egress tag %04h bank %0d bucket %0d", chunk.tag, fp_bank(chunk.fp), fp_bucket(chunk.fp));
      if (way >= 0) begin
@@ -161,7 +161,7 @@
        end
      end else begin
        if (chunk.kind != 0) fail($sformatf("%s: expected a miss (unique) but got kind %0d", label, chunk.kind));
-@@ -624,6 +719,7 @@
+@@ -624,6 +719,7 @@ module kudu_dde_tb;
      if (chunk.kind == 0) begin
        stored_by_ref[chunk.reference] = chunk;
      end else if (chunk.kind == 1) begin
@@ -169,7 +169,7 @@
        match = 0;
        if (stored_by_ref.exists(chunk.reference)) begin
          match = same_data(chunk, stored_by_ref[chunk.reference]);
-@@ -662,6 +758,9 @@
+@@ -662,6 +758,9 @@ module kudu_dde_tb;
      egress_last_user = egress_tuser;
      egress_last_tlast = egress_tlast;
  
@@ -179,7 +179,7 @@
      // take a beat
      if (egress_tvalid === 1'b1 && egress_tready) begin
        if (main_reset_active) begin
-@@ -679,6 +778,8 @@
+@@ -679,6 +778,8 @@ module kudu_dde_tb;
            egress_current.mask = egress_tuser[51:44];
            egress_current.kind = egress_tuser[53:52];
            egress_current.first_cycle = cycle;
@@ -188,7 +188,7 @@
            if (egress_tuser[63:54] != 0) fail("egress_tuser reserved bits set");
            if (egress_tuser[53:52] == 2'd3) fail("egress chunk kind 3");
            if (egress_tuser[53:52] != 2'd2 && egress_tuser[51:44] != 8'hFF) fail("full egress chunk without a full mask");
-@@ -842,6 +943,8 @@
+@@ -842,6 +943,8 @@ module kudu_dde_tb;
      bit [3:0]       tag_reset_epoch;
      int             tag_timeout_epoch;
      string          label;
@@ -197,7 +197,7 @@
  
      event_record = new();
      event_record.lba = d[44:0];
-@@ -918,6 +1021,28 @@
+@@ -918,6 +1021,28 @@ module kudu_dde_tb;
  
      // per-LBA order and data
      last = match_prefix(event_record.lba, chunk, event_record.stream, ok);
@@ -226,7 +226,7 @@
      if (ok) begin
        event_record.last_write = last.accepted;
        tag_reset_epoch = event_record.tag[15:12];
-@@ -977,6 +1102,9 @@
+@@ -977,6 +1102,9 @@ module kudu_dde_tb;
  
    always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
  
@@ -236,7 +236,7 @@
    always @(ring_strobe) begin
      if (ring_reset_active && ring_cycle > ring_reset_start + 3) begin
        if (ring_out_frame !== 1'b0) fail("ring_out_frame high during ring_rst_n");
-@@ -1031,6 +1159,7 @@
+@@ -1031,6 +1159,7 @@ module kudu_dde_tb;
          @(negedge ring_clk);
          reset_seen |= ring_reset_active;
        end
@@ -244,7 +244,7 @@
        ring_in_frame <= 1'b0;
        ring_in_data <= 8'h00;
  
-@@ -1078,7 +1207,9 @@
+@@ -1078,7 +1207,9 @@ module kudu_dde_tb;
    endtask
  
    task automatic ring_write(input bit [7:0] address, input bit [31:0] value, output bit ok);
@@ -255,7 +255,7 @@
      ring_packet({2'b10, 6'h01}, address, value, returned, ok);
      if (ok && returned != {value, address, 2'b11, 6'h01}) begin
        fail($sformatf("ring write of %02h returned %012h", address, returned));
-@@ -1086,6 +1217,66 @@
+@@ -1086,6 +1217,66 @@ module kudu_dde_tb;
      end
      if (ok && address == REG_COMBINE_TIMEOUT) combine_timeout_cfg = value;
      if (ok && address == REG_VERIFY_TIMEOUT) verify_timeout_cfg = value;
@@ -322,7 +322,7 @@
    endtask
  
    task automatic ring_expect(input bit [7:0] address, input bit [31:0] expected, input bit [31:0] mask, input string what);
-@@ -1126,6 +1317,7 @@
+@@ -1126,6 +1317,7 @@ module kudu_dde_tb;
      status_unknown = status_unknown | status_expected;
      status_expected = 0;
      egress_busy = 0;
@@ -330,7 +330,7 @@
    endfunction
  
    function automatic int main_reset_cycles();
-@@ -1165,9 +1357,13 @@
+@@ -1165,9 +1357,13 @@ module kudu_dde_tb;
      ring_reset_start = ring_cycle;
      ring_reset_start_clk = cycle;
      ring_resets_seen++;
@@ -344,7 +344,7 @@
      combine_timeout_cfg = 4096;
      verify_timeout_cfg = 65536;
      expected_reset_epoch = 0;
-@@ -1215,6 +1411,12 @@
+@@ -1215,6 +1411,12 @@ module kudu_dde_tb;
        end
      join
      scoreboard_clear();
@@ -357,7 +357,7 @@
      wait_ingress_ready(4000, "power-up");
      note("engine ready after power-up");
      read_epoch();
-@@ -1371,9 +1573,10 @@
+@@ -1371,9 +1573,10 @@ module kudu_dde_tb;
      return real'(descriptor_cycles[first + count - 1] - descriptor_cycles[first - 1]) / real'(count);
    endfunction
  
@@ -371,7 +371,7 @@
      int     total;
      int     start;
      real    steady;
-@@ -1387,7 +1590,8 @@
+@@ -1387,7 +1590,8 @@ module kudu_dde_tb;
      localparam int REPEAT = (4 % NUM_LANES == 0) ? 4 : 4 * NUM_LANES;
      localparam int RECOVERY_WINDOW = 32 - 32 % REPEAT;
  
@@ -381,7 +381,7 @@
      total = warm + measured + (STALL_CYCLES + RECOVERY_BOUND) / CHUNK_CYCLES + RECOVERY_WINDOW + 24;
      total = (total + streams - 1) / streams * streams;
      ingress_gap_pct = 0;
-@@ -1396,7 +1600,7 @@
+@@ -1396,7 +1600,7 @@ module kudu_dde_tb;
      start = descriptors_total;
      for (int n = 0; n < total / streams; n++) begin
        ChunkContent contents [4];
@@ -390,7 +390,7 @@
        for (int sector = 0; sector < 8; sector++) begin
          for (int s = 0; s < streams; s++) queue_sector(lba_of(s + 1, n), sector, stream_code(s), contents[s].key[sector]);
        end
-@@ -1411,9 +1615,10 @@
+@@ -1411,9 +1615,10 @@ module kudu_dde_tb;
      rounded = int'(steady);
      note($sformatf("rate: %0d streams, %0.2f cycles per chunk over %0d chunks after %0d warm-up", streams, steady,
                     window, warm));
@@ -403,7 +403,7 @@
      end
  
      // output stall and recovery
-@@ -1427,7 +1632,7 @@
+@@ -1427,7 +1632,7 @@ module kudu_dde_tb;
      note($sformatf("rate: %0.2f cycles per chunk over %0d chunks from %0d cycles after the stall", after, RECOVERY_WINDOW,
                     RECOVERY_BOUND));
      if (int'(after) > CHUNK_CYCLES) begin
@@ -412,10 +412,11 @@
      end
      wait_idle(40 * total * CHUNK_CYCLES, "rate");
    endtask
-@@ -2604,6 +2809,478 @@
+@@ -2603,6 +2808,571 @@ module kudu_dde_tb;
+     configure(4096, 20000);
    endtask
  
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
 +  // dedup_disable cases
 +
 +  task automatic set_dedup_disable(input bit value, input string what);
@@ -887,11 +888,103 @@
 +      fail($sformatf("rate: %0d verify chunks while dedup_disable was set", verify_chunks_total - verify_before));
 +  endtask
 +
-+  // ---------------------------------------------------------------------------
++  // Full-rate streams interleaved by sector, all unique, with stream s joining the round robin s x offset
++  // packets after stream 0, so that the streams complete their chunks at different sectors. Stream s has
++  // stream field 0x10 + s and writes chunks from lba_of(region + s, 0) on. Measured as in workload, with
++  // the same output stall and recovery.
++  task automatic case_offset_rate(input int streams, input int offset, input int region, output real steady);
++    ChunkContent contents [4];
++    int          chunks;
++    int          rounds;
++    int          position;
++    int          start;
++    int          window;
++    int          rounded;
++    int          recovery_start;
++    real         after;
++    longint      stall_end;
++    localparam int WARM = 32;
++    localparam int MEASURED = 160;
++    localparam int STALL_CYCLES = 280;
++    localparam int RECOVERY_BOUND = 1024;
++    localparam int REPEAT = (4 % NUM_LANES == 0) ? 4 : 4 * NUM_LANES;
++    localparam int RECOVERY_WINDOW = 32 - 32 % REPEAT;
++
++    note($sformatf("CASE rate: %0d streams by sector, stream s joins %0d x s packets after stream 0", streams, offset));
++    ingress_gap_pct = 0;
++    egress_ready_pct = 100;
++    descriptor_ready_pct = 100;
++
++    // Queue every packet. Each stream writes enough chunks that all streams still run at the end of the
++    // recovery window.
++    chunks = WARM + MEASURED + (STALL_CYCLES + RECOVERY_BOUND) / CHUNK_CYCLES + RECOVERY_WINDOW + 24;
++    chunks = (chunks + streams - 1) / streams + offset;
++    rounds = 8 * chunks + (streams - 1) * offset;
++    start = descriptors_total;
++    for (int round = 0; round < rounds; round++) begin
++      for (int s = 0; s < streams; s++) begin
++        position = round - s * offset;
++        if (position >= 0 && position < 8 * chunks) begin
++          if (position % 8 == 0) contents[s] = fresh_content();
++          queue_sector(lba_of(region + s, position / 8), position % 8, 8'(8'h10 + s), contents[s].key[position % 8]);
++        end
++      end
++    end
++
++    // steady state
++    wait_descriptors(start + WARM + MEASURED, 40 * (WARM + MEASURED) * CHUNK_CYCLES, "offset rate");
++    window = MEASURED - MEASURED % REPEAT;
++    steady = interval(start + WARM, window);
++    rounded = int'(steady);
++    note($sformatf("rate: %0d streams, offset %0d, %0.2f cycles per chunk over %0d chunks after %0d warm-up", streams,
++                   offset, steady, window, WARM));
++    if (rounded > CHUNK_CYCLES || rounded < int'($floor(CHUNK_INTERVAL))) begin
++      fail($sformatf("offset rate: %0d streams, offset %0d, chunk interval %0.2f cycles, expected %0.2f with NUM_LANES %0d",
++                     streams, offset, steady, CHUNK_INTERVAL, NUM_LANES));
++    end
++
++    // output stall and recovery
++    egress_stall_until = cycle + STALL_CYCLES;
++    stall_end = egress_stall_until;
++    while (cycle < stall_end + RECOVERY_BOUND) @(posedge clk);
++    recovery_start = descriptors_total;
++    wait_descriptors(recovery_start + RECOVERY_WINDOW + 1, 40 * RECOVERY_WINDOW * CHUNK_CYCLES, "offset recovery");
++    after = interval(recovery_start + 1, RECOVERY_WINDOW);
++    note($sformatf("rate: %0.2f cycles per chunk over %0d chunks from %0d cycles after a stall of %0d", after,
++                   RECOVERY_WINDOW, RECOVERY_BOUND, STALL_CYCLES));
++    if (int'(after) > CHUNK_CYCLES) begin
++      fail($sformatf("offset rate: %0d streams, offset %0d, interval %0.2f cycles after the output stall, expected %0.2f",
++                     streams, offset, after, CHUNK_INTERVAL));
++    end
++    wait_idle(40 * chunks * streams * CHUNK_CYCLES, "offset rate");
++    descriptor_log.delete();
++  endtask
++
++  // Three streams in step, then two to four streams with every offset from 1 to 7 packets. The worst
++  // pattern gives the figure, rounded as in workload.
++  task automatic case_offset_rates();
++    real steady;
++    real worst;
++    int  region;
++
++    case_offset_rate(3, 0, 0, steady);
++    worst = steady;
++    region = 100;
++    for (int streams = 2; streams <= 4; streams++) begin
++      for (int offset = 1; offset <= 7; offset++) begin
++        case_offset_rate(streams, offset, region, steady);
++        if (steady > worst) worst = steady;
++        region += 4;
++      end
++    end
++    note($sformatf("rate: worst of 22 offset patterns %0.2f cycles per chunk", worst));
++    $display("FIGURE chunk_interval_cycles %0d", int'(worst));
++  endtask
++
+   // ---------------------------------------------------------------------------
    // run selection
  
-   initial begin
-@@ -2618,6 +3295,7 @@
+@@ -2618,6 +3388,7 @@ module kudu_dde_tb;
      rng_egress = new(64'(seed) * 64'd1000003 + 3);
      rng_descriptor = new(64'(seed) * 64'd1000003 + 4);
      rng_verify = new(64'(seed) * 64'd1000003 + 5);
@@ -899,7 +992,7 @@
      table_clear();
      for (int i = 0; i < 256; i++) sequence_count[i] = 0;
      $display("BENCH test=%s seed=%0d period_ns=%0.4f ring_period_ns=%0.2f", test_name, seed, period_ns, ring_period_ns);
-@@ -2685,6 +3363,46 @@
+@@ -2685,6 +3456,51 @@ module kudu_dde_tb;
          verify_delay_max = rng_case.range(10, 600);
          case_random_traffic(120, rng_case.range(1, 20), 30, 10, 15, 15);
        end
@@ -929,11 +1022,16 @@
 +      "disable_rate": begin
 +        case_disable_rate();
 +      end
++      "offsets": begin
++        configure(4096, 20000);
++        case_offset_rates();
++      end
 +      "dedup_disable": begin
 +        configure(4096, 20000);
 +        case_control_register();
 +        case_disable_rate();
 +        set_dedup_disable(0, "after rate");
++        case_offset_rates();
 +        case_dedup_disable();
 +        case_dedup_switch();
 +        case_disable_same_bucket();
@@ -946,3 +1044,17 @@
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -9,3 +9,4 @@
+ +test=sweep +seed=9
+ +test=random +seed=10
+ +test=random +seed=11
+++test=offsets +seed=13 +watchdog_cycles=1000000
+--- a/tb/runs_lanes.txt
++++ b/tb/runs_lanes.txt
+@@ -6,3 +6,4 @@
+ +test=partial +seed=6
+ +test=random +seed=10
+ +test=random +seed=11
+++test=offsets +seed=13 +watchdog_cycles=4000000
