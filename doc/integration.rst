@@ -8,14 +8,10 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make signoff`` writes the views of release 1.2 into ``build/kudu_dde_eco/views``: the ECO of release 1.2 on the
-routed design of release 1.1, which ``make`` rebuilds in ``build/kudu_dde`` from the unchanged sources. The figures
-below that name run r8 are those of release 1.1, and the recorded sign-off of the ECO, run r9 (``runs/r9_record.rst``),
-moves none of them by more than 1 ps or 0.1 mW: setup +23.3 ps and hold +5.9 ps, 388.9 mW, 2.42% drop on VSS. The
-files and their meaning are those of release 1.1, and ``final.v`` and ``final.spef`` are written by the ECO stage
-(``flow/eco_dedup.tcl``). The views of release 1.1 come from run r8, the clean-checkout release run of commit
-e8c6362, and ``make views`` still writes them into ``build/kudu_dde/views`` from the database of release 1.1. Release
-1.0's views come from run r5 (commit ecf866a), with the figures of run r4.
+``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r10, the
+recorded run of commit 6abfeb7 (``runs/r10_record.rst``), and the figures below name that run. Release 1.1's views
+come from run r8 (commit e8c6362) and release 1.0's from run r5 (commit ecf866a), each rebuilt by ``make signoff`` at
+its commit.
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +34,16 @@ e8c6362, and ``make views`` still writes them into ``build/kudu_dde/views`` from
      - ``make views`` (the router)
    * - ``final.v``
      - Routed netlist, with the scan chains in their final order. The timing models and the parasitics belong to this netlist.
-     - ``make shift_eco``, ``make eco-layout``
+     - ``make shift_eco``
    * - ``kudu_dde_scan.v``
-     - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built. In release 1.2 this file is a copy of the ECO's ``final.v``, whose new registers are stitched in.
-     - ``make stitch``, ``make eco-checks``
+     - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built.
+     - ``make stitch``
    * - ``scan_chains.txt``
      - Length and polarity of each of the 24 chains, traced from ``final.v`` by ``scripts/scan_chains.py``
      - ``make views``
    * - ``final.spef``
      - Extracted parasitics of the routed design
-     - ``make shift_eco``, ``make eco-layout`` (the router)
+     - ``make shift_eco`` (the router)
    * - ``kudu_dde.func.slow.sdc``, ``kudu_dde.func.fast.sdc``, ``kudu_dde.shift.slow.sdc``, ``kudu_dde.shift.fast.sdc``
      - Constraints of the functional and the scan shift mode at SS and FF, written by ``flow/view_sdc.tcl``
      - ``make views`` (OpenROAD)
@@ -71,7 +67,7 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Run r8 draws 388.9 mW on the bench's workload at TT, as the sign-off's power report splits it:
+Release 1.2's power is not read yet. Run r8 of release 1.1 drew 388.9 mW on the bench's workload at TT, as the sign-off's power report splits it:
 
 .. list-table::
    :header-rows: 1
@@ -102,24 +98,24 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r8)
+   * - Clock arrival at the registers (run r10)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
-     - 345
-     - 246
+     - 385
+     - 272
    * - ``clk``, port registers, mean
-     - 343
-     - 246
+     - 384
+     - 274
    * - ``ring_clk``, mean
-     - 185
-     - 116
+     - 191
+     - 130
 
-The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 16.2 ps of the mean at SS.
+The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 17.0 ps of the mean at SS.
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
 
-Inside the block, the sign-off of run r8 gives a worst setup slack of +22.5 ps at SS and a worst hold slack of +5.9 ps
+Inside the block, the sign-off of run r10 gives a worst setup slack of +32.7 ps at SS and a worst hold slack of +4.1 ps
 at FF, over both modes. The timing models keep only the port arcs, so check hold across the block's edge in the
 parent's flat timing with ``final.v`` and ``final.spef`` as well.
 
@@ -127,7 +123,7 @@ Latency
 =======
 
 The requirements bound two latencies at the farthest bank.
-The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r8 (``make farthest-banks``).
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r10 (``make farthest-banks``).
 The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
 
 .. list-table::
@@ -141,19 +137,19 @@ The testbench's ``latency`` run directs a lone chunk to both and prints the figu
    * - Buffer read, bank 0, RTL
      - 9
      - 6
-     - r8, testbench in Verilator
+     - r10, testbench in Verilator
    * - Buffer read, bank 0, routed netlist
      - 9
      - 6
-     - r8, sign-off gate simulation
+     - r10, sign-off gate simulation
    * - Table probe, bank 7, RTL
      - 9
      - 6
-     - r8, testbench in Verilator
+     - r10, testbench in Verilator
    * - Table probe, bank 7, routed netlist
      - 9
      - 6
-     - r8, sign-off gate simulation
+     - r10, sign-off gate simulation
 
 The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
 
@@ -188,7 +184,7 @@ Test
 
 The block has 24 scan chains with their own ``scan_in`` and ``scan_out`` ports.
 Chains 0 to 22 run on ``clk`` and hold 1,204 or 1,205 flops, and chain 23 runs on ``ring_clk``.
-In release 1.2 chains 19 and 20 hold 1,204 flops, the other ``clk`` chains 1,205, and chain 23 holds 373 (371 in release 1.1), since the eleven new registers are stitched into the chains nearest to them, one to a short chain (``views/scan_chains.txt``).
+In release 1.2 chains 21 and 22 hold 1,204 flops, the other ``clk`` chains 1,205, and chain 23 holds 373 (``views/scan_chains.txt``).
 ``scan_mode`` must be held high for the whole test, which hands both resets to the tester, and ``scan_en`` selects shift.
 Shift runs at 100 MHz on both clocks.
 Each scan flop has only an inverted output, so a chain returns its pattern inverted where it holds an odd number of flops.

@@ -5,7 +5,7 @@ Each run of the full-size design that decided something has a record in this fol
 (0.63 V, 100 C) with 5% derates and 20 ps setup uncertainty, and hold is at FF. Until the clock tree is built they
 use ideal clocks, and until routing they use placement parasitics. Routed figures are the flow's own timer on
 extracted parasitics, and the records give the sign-off's figures beside them. ``signoff.csv`` holds the main
-figures of the last recorded sign-off run of each configuration (r7 for release 1.1, r9 for the ECO of release 1.2), written by ``signoff run --record``, which the sign-off's record check
+figures of the last recorded sign-off run of each configuration, written by ``signoff run --record``, which the sign-off's record check
 compares against.
 
 .. list-table::
@@ -133,6 +133,17 @@ compares against.
      - 0
      - 19,985
      - 478.8 x 239.2
+   * - r10_record
+     - 6abfeb7
+     - clean checkout, ``make signoff``: release 1.2 as a new layout, whole sign-off with ``--record``, still running at the record's writing with every ended check passed, hold goal missed
+     - +27.5
+     - 0
+     - +5.4 (sign-off +4.1)
+     - 0
+     - 0
+     - 19,911
+     - 478.8 x 239.2
 
 The trials of r3 (T, F and V1 to V3) are in its record, and those of release 1.1 (A to H4, pw1 and k1 to k7) in
-``r6_clock_trials.rst``. None of the trials was signed off.
+``r6_clock_trials.rst``, and those of the layout of release 1.2 (B, L1, F1 to F3, L2, M2 to M5 and D) in
+``r10_record.rst``. None of the trials was signed off; L1 had the sign-off's slack check alone.
