@@ -182,7 +182,7 @@ The whole run ended::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no locked files beside the clone, so nothing was compared)
   PASS  size         2 of 2 items passed, 83 s
   PASS  structure    7 of 7 items passed, 112 s
   PASS  design       14 of 14 items passed, 144 s
