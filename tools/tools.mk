@@ -13,6 +13,7 @@ layout_run = laypnr -threads $(THREADS) -no_init -no_splash -exit
 
 # Routed timing repair, which takes the router's own command
 export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
+export ROUTED_HOLD_REPAIR_TCL = tools/routed_hold_repair.tcl
 
 # Rule and wiring checks of a routed design, which take the router's own commands
 export ROUTE_CHECKS_TCL = tools/route_checks.tcl
