@@ -20,7 +20,7 @@ else
 RTL_FILES ?= rtl/kudu_pkg.sv $(filter-out rtl/kudu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
-.PHONY: all testbench synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco gds views equiv equiv-final equiv-final-fail report image image-routed image-units image-clock early check-floorplan ci signoff clean FORCE
+.PHONY: all testbench synth floorplan macros pins grid scan place resize stitch cts groute route eco shift_eco hold_fast gds views equiv equiv-final equiv-final-fail report image image-routed image-units image-clock early check-floorplan ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: resize
@@ -74,6 +74,8 @@ $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(RO
   $(BUILD_DIR)/11_route.odb,RCX_RULES CLOCK_GATE_DONT_USE GATE_ENABLE_SLACK LISTED_ROUTING_MISSES))
 $(eval $(call stamp,shift_eco,$(layout_corners) flow/shift_eco.tcl $(ROUTED_REPAIR_TCL) $(ROUTE_CHECKS_TCL) $(SHIFT_SDC) \
   $(BUILD_DIR)/12_eco.odb,RCX_RULES CLOCK_GATE_DONT_USE LISTED_ROUTING_MISSES))
+$(eval $(call stamp,hold_fast,$(layout_corners) flow/hold_fast.tcl $(ROUTED_HOLD_REPAIR_TCL) $(ROUTE_CHECKS_TCL) \
+  $(FUNC_SDC) $(BUILD_DIR)/13_shift.odb,RCX_RULES CLOCK_GATE_DONT_USE LISTED_ROUTING_MISSES))
 
 # Testbench of release 1.2
 # The testbench of release 1.1 is locked, so the tests that release 1.2 adds are a patch that make applies to a copy.
@@ -115,7 +117,8 @@ $(eval $(call layout_stage,cts,9_cts))
 $(eval $(call layout_stage,groute,10_groute))
 $(eval $(call layout_stage,route,11_route))
 $(eval $(call layout_stage,eco,12_eco))
-$(eval $(call layout_stage,shift_eco,13_final))
+$(eval $(call layout_stage,shift_eco,13_shift))
+$(eval $(call layout_stage,hold_fast,13_final))
 
 # Merged GDS of the routed design
 # The SRAMs and register files have no layout, so their cells stay empty in the GDS.
@@ -237,7 +240,7 @@ ci:
 	signoff run signoff/kudu_dde.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD_DIR)/signoff_function
 	python3 model/kudu_model.py
 	$(MAKE) reset-x reset-x-fail
-	$(MAKE) shift_eco
+	$(MAKE) hold_fast
 	$(MAKE) route-checks-fail
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) early

@@ -34,7 +34,7 @@ its commit.
      - ``make views`` (the router)
    * - ``final.v``
      - Routed netlist, with the scan chains in their final order. The timing models and the parasitics belong to this netlist.
-     - ``make shift_eco``
+     - ``make hold_fast``
    * - ``kudu_dde_scan.v``
      - Scan-inserted netlist after stitching, before the clock tree. The chains were reordered by clock net after the tree, so only ``final.v`` has the chains as built.
      - ``make stitch``
@@ -43,7 +43,7 @@ its commit.
      - ``make views``
    * - ``final.spef``
      - Extracted parasitics of the routed design
-     - ``make shift_eco`` (the router)
+     - ``make hold_fast`` (the router)
    * - ``kudu_dde.func.slow.sdc``, ``kudu_dde.func.fast.sdc``, ``kudu_dde.shift.slow.sdc``, ``kudu_dde.shift.fast.sdc``
      - Constraints of the functional and the scan shift mode at SS and FF, written by ``flow/view_sdc.tcl``
      - ``make views`` (OpenROAD)

@@ -4,12 +4,16 @@ set build_dir $::env(BUILD_DIR)
 source [file join [file dirname [info script]] procs.tcl]
 
 # Read the slow and fast libraries, macros last in each
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty -corner slow $lib
+# A stage that times one corner alone names it in layout_corners before it sources this file.
+if {![info exists layout_corners]} {
+  set layout_corners {slow fast}
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
-  read_liberty -corner fast $lib
+define_corners {*}$layout_corners
+foreach corner $layout_corners {
+  set corner_libraries [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]
+  foreach lib [concat $::env($corner_libraries) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Save a stage as a database and as DEF

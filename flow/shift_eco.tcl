@@ -22,18 +22,15 @@ source $::env(ROUTED_REPAIR_TCL)
 
 # Check the result, and stop on router violations and wiring faults that signoff/pending does not list
 check_placement -verbose
-check_antennas -report_file $report_dir/antenna_final.rpt
-file delete $report_dir/final_drc.rpt
-report_route_violations $report_dir/final_drc.rpt
-check_routing $report_dir/final_drc.rpt $build_dir/13_final.failed.odb
+check_antennas -report_file $report_dir/antenna_shift.rpt
+file delete $report_dir/shift_drc.rpt
+report_route_violations $report_dir/shift_drc.rpt
+check_routing $report_dir/shift_drc.rpt $build_dir/13_shift.failed.odb
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-save_stage 13_final
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+save_stage 13_shift
