@@ -39,6 +39,32 @@ proc load_stage {name {tree_built 1} {sdc ""}} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Time a routed stage on extracted parasitics, with the constraints read after extraction
+# The port budgets count from the register at the mean clock arrival, which the timer picks when it reads the
+# constraints. Read before the wires, it picks one by the tree's cells alone, up to 20 ps earlier than the one that the
+# sign-off picks on extracted wires; read after an extraction kept in the session, it reads hold that the SPEF of the
+# same wires does not show. So the parasitics go through a SPEF of the stage's name.
+proc time_extracted {name sdc} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Check a repaired routed stage, stop on router violations and wiring faults that signoff/pending does not list, and
+# extract the wires again for the stage's last reports
+# A stopped stage writes its database as NAME.failed.odb.
+proc check_routed_stage {name report} {
+  check_placement -verbose
+  check_antennas -report_file $::build_dir/reports/antenna_$report.rpt
+  set drc_report $::build_dir/reports/${report}_drc.rpt
+  file delete $drc_report
+  report_route_violations $drc_report
+  check_routing $drc_report $::build_dir/$name.failed.odb
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
 # Repair hold with the hold cells allowed
 # The dont-use list bars them with every other xp size. They are freed for hold repair only, so that no setup repair
 # picks them.

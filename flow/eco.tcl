@@ -3,17 +3,9 @@
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(ROUTE_CHECKS_TCL)
 load_stage 11_route 1 none
-set report_dir $build_dir/reports
 
 # Time the routed design on extracted parasitics
-# The constraints are read once the wires are extracted, because the port budgets count from the register at the mean
-# clock arrival, which the timer picks when it reads them. Read before, it picks one by the tree's cells alone, up to
-# 20 ps earlier than the one that the sign-off picks on extracted wires.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/11_route.spef
-read_spef $build_dir/11_route.spef
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+time_extracted 11_route $::env(FUNC_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -41,12 +33,7 @@ report_worst_slack -max
 source $::env(ROUTED_REPAIR_TCL)
 
 # Check the result, and stop on router violations and wiring faults that signoff/pending does not list
-check_placement -verbose
-check_antennas -report_file $report_dir/antenna_eco.rpt
-file delete $report_dir/eco_drc.rpt
-report_route_violations $report_dir/eco_drc.rpt
-check_routing $report_dir/eco_drc.rpt $build_dir/12_eco.failed.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+check_routed_stage 12_eco eco
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -8,16 +8,11 @@ set layout_corners fast
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(ROUTE_CHECKS_TCL)
 load_stage 13_shift 1 none
-set report_dir $build_dir/reports
 
 # Time the functional mode on extracted parasitics, with the constraints read after extraction
-# Both modes share the port budgets, and the ends near the margin are the same in both (ingress ports into their
-# port registers), so the functional mode serves; the shift mode is read again below.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/13_shift.spef
-read_spef $build_dir/13_shift.spef
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+# Both modes share the port budgets, and on the layout of run r10 the ends under the margin were the same in both
+# (ingress ports into their port registers and a few lane registers), so the functional mode serves.
+time_extracted 13_shift $::env(FUNC_SDC)
 report_worst_slack -min
 puts "hold ends under 7 ps at FF: [llength [find_timing_paths -path_delay min -slack_max 7 -group_path_count 100000 \
   -endpoint_path_count 1]]"
@@ -26,12 +21,7 @@ puts "hold ends under 7 ps at FF: [llength [find_timing_paths -path_delay min -s
 source $::env(ROUTED_HOLD_REPAIR_TCL)
 
 # Check the result, and stop on router violations and wiring faults that signoff/pending does not list
-check_placement -verbose
-check_antennas -report_file $report_dir/antenna_final.rpt
-file delete $report_dir/final_drc.rpt
-report_route_violations $report_dir/final_drc.rpt
-check_routing $report_dir/final_drc.rpt $build_dir/13_final.failed.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+check_routed_stage 13_final final
 write_spef $build_dir/final.spef
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -3,16 +3,11 @@
 source [file join [file dirname [info script]] corners.tcl]
 source $::env(ROUTE_CHECKS_TCL)
 load_stage 12_eco 1 none
-set report_dir $build_dir/reports
 
 # Time shift mode on extracted parasitics, with the constraints read after extraction as in the functional repair
 # The functional constraints hold scan_en at 0, which hides the slew of its tree, and leave rst_n without a hold
 # check, which the tester's synchronous reset has. Both are repaired here.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/12_eco.spef
-read_spef $build_dir/12_eco.spef
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
+time_extracted 12_eco $::env(SHIFT_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -21,12 +16,7 @@ report_check_types -max_slew -max_capacitance -violators
 source $::env(ROUTED_REPAIR_TCL)
 
 # Check the result, and stop on router violations and wiring faults that signoff/pending does not list
-check_placement -verbose
-check_antennas -report_file $report_dir/antenna_shift.rpt
-file delete $report_dir/shift_drc.rpt
-report_route_violations $report_dir/shift_drc.rpt
-check_routing $report_dir/shift_drc.rpt $build_dir/13_shift.failed.odb
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+check_routed_stage 13_shift shift
 report_worst_slack -max
 report_worst_slack -min
 report_tns
