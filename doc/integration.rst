@@ -8,8 +8,8 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r10, the
-recorded run of commit 6abfeb7 (``runs/r10_record.rst``), and the figures below name that run. Release 1.1's views
+``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r11, the
+recorded run of commit 2a10d38 (``runs/r11_record.rst``), and the figures below name that run. Release 1.1's views
 come from run r8 (commit e8c6362) and release 1.0's from run r5 (commit ecf866a), each rebuilt by ``make signoff`` at
 its commit.
 
@@ -67,7 +67,7 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Release 1.2's power is not read yet. Run r8 of release 1.1 drew 388.9 mW on the bench's workload at TT, as the sign-off's power report splits it:
+Run r11 of release 1.2 drew 387.2 mW on the bench's workload at TT, as the sign-off's power report splits it:
 
 .. list-table::
    :header-rows: 1
@@ -78,13 +78,13 @@ Release 1.2's power is not read yet. Run r8 of release 1.1 drew 388.9 mW on the 
    * - Macros, full-load figures added by the sign-off (32 x 5 mW and 2 x 2 mW, assumed)
      - 164.0
    * - Macros, their Liberty power
-     - 151.3
+     - 151.4
    * - Clock tree and clock gates
-     - 17.9
+     - 16.5
    * - Registers
-     - 22.3
+     - 22.5
    * - Combinational logic
-     - 33.4
+     - 32.8
 
 The macro views are typical only, so both macro rows are estimates, and glitch power is left out.
 
@@ -98,7 +98,7 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r10)
+   * - Clock arrival at the registers (run r11)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
@@ -115,7 +115,7 @@ The arrivals are midway between early and late, from ``make clock-report``. The 
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
 
-Inside the block, the sign-off of run r10 gives a worst setup slack of +32.7 ps at SS and a worst hold slack of +4.1 ps
+Inside the block, the sign-off of run r11 gives a worst setup slack of +32.7 ps at SS and a worst hold slack of +6.0 ps
 at FF, over both modes. The timing models keep only the port arcs, so check hold across the block's edge in the
 parent's flat timing with ``final.v`` and ``final.spef`` as well.
 
@@ -123,7 +123,7 @@ Latency
 =======
 
 The requirements bound two latencies at the farthest bank.
-The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r10 (``make farthest-banks``).
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r11 (``make farthest-banks``).
 The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
 
 .. list-table::
@@ -137,19 +137,19 @@ The testbench's ``latency`` run directs a lone chunk to both and prints the figu
    * - Buffer read, bank 0, RTL
      - 9
      - 6
-     - r10, testbench in Verilator
+     - r11, testbench in Verilator
    * - Buffer read, bank 0, routed netlist
      - 9
      - 6
-     - r10, sign-off gate simulation
+     - r11, sign-off gate simulation
    * - Table probe, bank 7, RTL
      - 9
      - 6
-     - r10, testbench in Verilator
+     - r11, testbench in Verilator
    * - Table probe, bank 7, routed netlist
      - 9
      - 6
-     - r10, sign-off gate simulation
+     - r11, sign-off gate simulation
 
 The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
 

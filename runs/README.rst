@@ -143,6 +143,16 @@ compares against.
      - 0
      - 19,911
      - 478.8 x 239.2
+   * - r11_record
+     - 2a10d38
+     - clean checkout, ``make signoff``: release 1.2 with the hold stage at FF alone, whole sign-off with ``--record``, every check passed but the goals check on a stale pending row (hold met)
+     - +27.5
+     - 0
+     - +7.0 (sign-off +6.0)
+     - 0
+     - 0
+     - 19,913
+     - 478.8 x 239.2
 
 The trials of r3 (T, F and V1 to V3) are in its record, and those of release 1.1 (A to H4, pw1 and k1 to k7) in
 ``r6_clock_trials.rst``, and those of the layout of release 1.2 (B, L1, F1 to F3, L2, M2 to M5 and D) in
