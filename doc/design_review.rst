@@ -294,7 +294,7 @@ Case D1 was found while the change was specified, before the review.
      - Fixed
      - ``dedup_disable`` run, sign-off goal
    * - D6
-     - Three streams that take turns by sector, or two to four streams in which stream i joins the turns i x k packets after stream 0, ran at 77.5 to 86.1 cycles per chunk at four lanes, against the 64 that the specification promises for them (all but two streams with k = 1). Their chunks close at different times, so a bank holds closed chunks beside open ones, and egress went ahead of the lanes at four lanes. A lane that waited lost the cycle for good, and ingress then opened chunks in the bank that egress drained and waited for egress.
+     - Three streams that take turns by sector, or two to four streams in which stream i begins in round i x k of the turns, i x k sectors behind stream 0, ran at 77.5 to 86.1 cycles per chunk at four lanes, against the 64 that the specification promises for them (all but two streams with k = 1). Their chunks close at different times, so a bank holds closed chunks beside open ones, and egress went ahead of the lanes at four lanes. A lane that waited lost the cycle for good, and ingress then opened chunks in the bank that egress drained and waited for egress.
      - high
      - A lane goes ahead of egress at every lane count, as it did below four lanes, and all 22 patterns run at 64.00 to 64.14 cycles per chunk. The allocator's wait for a draining bank stays below four lanes, since at four lanes it changed none of the patterns and left more partial chunks under random traffic.
      - Fixed

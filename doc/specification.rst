@@ -380,7 +380,7 @@ Throughput
 One chunk every 64 cycles is sustained for this traffic:
 
 * up to four host streams, each writing whole chunks sector by sector in LBA order
-* the streams take turns in a fixed order, by chunk or by sector, and by sector stream i may join the turns i x k packets after stream 0, for k from 0 to 7, so that the streams complete their chunks at different sectors
+* the streams take turns in a fixed order, by chunk or by sector, and each stream may join the turns after any number of packets, so that the streams complete their chunks at any sectors
 * ``ingress_tvalid`` held high
 * all chunks unique
 * ``egress_tready`` and ``descriptor_tready`` high
@@ -968,7 +968,7 @@ The self-checking testbench is written from this specification and the interface
    * - ``dedup_disable`` (release 1.2)
      - From a random start state: ``CONTROL`` as a register (reset value, bit 0 read back in the next packet, bits 31:1 zero, writes to other nodes and addresses ignored, a read during ``rst_n``). The rate with the bit set and every chunk a copy of one entry, measured as in ``workload``, which prints ``FIGURE chunk_interval_disabled_cycles``. Two buckets in every bank filled with the bit clear, copies and new repeated chunks all unique with it set, and all hit once it is cleared again, some on entries inserted while it was set. Random duplicates under back-pressure while ``CONTROL`` is set and cleared nine times. A write swept across the probes of two copies and an older entry in one bucket. Two verify chunks waiting while the bit is set, one answered and one left to time out. A ring reset alone, a main reset alone, a write at 18 points of the resend after ``rst_n``, and both resets together. Each duplicate is judged at its descriptor, with either outcome accepted only inside the window of a write or a ring reset (interface document, section A CONTROL write and probes in flight). Each case also has a run of its own (``control``, ``disable``, ``disable_rate``, ``disable_switch``, ``disable_meet``, ``disable_reset``), which the sign-off's limit of twelve runs leaves out of its list.
    * - ``offsets``
-     - Three streams that take turns by sector in step (stream fields 0x10 to 0x12, chunk LBAs from 0x1000, 0x101000 and 0x201000), then two, three and four streams in which stream i joins the turns i x k packets after stream 0, for k from 1 to 7, all at full rate and all chunks unique. Each of the 22 patterns is measured as in ``workload``, with the same output stall, and prints its interval. The worst prints ``FIGURE chunk_interval_cycles``, rounded as in ``workload``. The sign-off's limit of twelve runs puts the patterns inside the ``dedup_disable`` run, after its rate.
+     - Three streams that take turns by sector in step (stream fields 0x10 to 0x12, chunk LBAs from 0x1000, 0x101000 and 0x201000), then two, three and four streams in which stream i begins in round i x k of the turns, i x k sectors behind stream 0, for k from 1 to 7, all at full rate and all chunks unique. Each of the 22 patterns is measured as in ``workload``, with the same output stall, and prints its interval. The worst prints ``FIGURE chunk_interval_cycles``, rounded as in ``workload``. The sign-off's limit of twelve runs puts the patterns inside the ``dedup_disable`` run, after its rate.
    * - ``proof-release`` (formal)
      - The ``slot_closing`` term of slot 2 in the release condition of ``kudu_ingress_slots`` cannot change the release: slot 2 is never closing while idle with no sector written. Six k-induction stages in sby (smtbmc with yices, and z3 for the stage that keeps one matchable chunk per LBA), each assuming the ones before, with chunk LBAs limited to 32 values, which gives every pattern of equal and unequal LBAs among the 23 held at once (``make -f tests/formal/formal.mk proof-release``).
    * - ``proof-probe`` (formal)
