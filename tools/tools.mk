@@ -18,5 +18,8 @@ export ROUTED_HOLD_REPAIR_TCL = tools/routed_hold_repair.tcl
 # Rule and wiring checks of a routed design, which take the router's own commands
 export ROUTE_CHECKS_TCL = tools/route_checks.tcl
 
+# Last step of detailed routing, which takes the router's own command
+export ROUTE_FINISH_TCL = tools/route_finish.tcl
+
 # Equivalence of the synthesized netlist with the RTL
 equiv_run = tools/equiv.sh
