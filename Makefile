@@ -68,7 +68,7 @@ $(eval $(call stamp,cts,$(layout_corners) flow/cts.tcl $(FUNC_SDC) $(BUILD_DIR)/
   HOLD_CELLS CLOCK_GATE_CLUSTER_SIZE CLOCK_GATE_CLUSTER_SPAN CLOCK_GATE_SIZE CLOCK_GATE_DONT_USE))
 $(eval $(call stamp,groute,$(layout_corners) flow/groute.tcl $(FUNC_SDC) $(BUILD_DIR)/9_cts.odb,HOLD_SLACK_MARGIN HOLD_CELLS \
   CLOCK_GATE_DONT_USE))
-$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(ROUTE_CHECKS_TCL) $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS \
+$(eval $(call stamp,route,$(layout_corners) flow/route.tcl $(ROUTE_CHECKS_TCL) $(ROUTE_FINISH_TCL) $(FUNC_SDC) $(BUILD_DIR)/10_groute.odb,FILL_CELLS \
   CLOCK_GATE_DONT_USE LISTED_ROUTING_MISSES))
 $(eval $(call stamp,eco,$(layout_corners) flow/eco.tcl $(ROUTED_REPAIR_TCL) $(ROUTE_CHECKS_TCL) $(FUNC_SDC) \
   $(BUILD_DIR)/11_route.odb,RCX_RULES CLOCK_GATE_DONT_USE GATE_ENABLE_SLACK LISTED_ROUTING_MISSES))
