@@ -90,15 +90,20 @@ export SCAN_ENABLE_TRUNK_FANOUT = 8
 # Clock trees
 # Clock wires are estimated on M5, which has 19 ohm/um, against the platform's 51 for every clock wire.
 # Leaf clusters of at most 32 registers and double spacing on the upper half of the levels took the mean insertion
-# delay at SS from 369 to 345 ps and the hold buffers from 14,570 to 11,146 (trials V1 to V3 of run r3). The leaf
-# slew is held at 60 ps, the limit at the registers.
+# delay at SS from 369 to 345 ps and the hold buffers from 14,570 to 11,146 (trials V1 to V3 of run r3).
+# The tree builder aims the leaves at the slew given, and builds the levels above them in one of two ways: as a tree of
+# its own fanout, or, where it judges the tree deep, by joining buffers that lie far apart in twos to fours, which
+# reaches the registers sooner. Which way it takes follows from the settings and the netlist. At 60 ps it built the
+# netlist of release 1.1 the second way and that of release 1.2 the first way, which clocked every class of register
+# (ungated, behind one gate, behind two) 44 to 52 ps later on average at the tree stage. At 50 ps it builds release
+# 1.2 the second way, at 331 to 366 ps against 394 to 432 ps at 60 ps (runs/r11_tree_trials.rst).
 export CTS_WIRE_LAYER = M5
 export CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 export CTS_MAX_SKEW = 30
 export CTS_CLUSTER_SIZE = 32
 export CTS_NDR = half
-export CTS_MAX_SLEW = 60
+export CTS_MAX_SLEW = 50
 # Each clock gate is split into copies at clusters of its registers, no larger than the count and span (um) given,
 # and each copy is sized as given. The large DC gates are barred from the tree stage on.
 export CLOCK_GATE_CLUSTER_SIZE = 24
