@@ -156,4 +156,6 @@ compares against.
 
 The trials of r3 (T, F and V1 to V3) are in its record, and those of release 1.1 (A to H4, pw1 and k1 to k7) in
 ``r6_clock_trials.rst``, and those of the layout of release 1.2 (B, L1, F1 to F3, L2, M2 to M5 and D) in
-``r10_record.rst``. None of the trials was signed off; L1 had the sign-off's slack check alone.
+``r10_record.rst``, and the tree trials on the netlist of release 1.2 after run r11 (sl45 to noins, and the whole
+flow at a 50 ps slew aim) in ``r11_tree_trials.rst``. None of the trials was signed off; L1 had the sign-off's slack
+check alone.
