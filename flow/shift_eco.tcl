@@ -12,7 +12,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair, reroute and extract again
+# Repair, reroute and extract again, with 5% of each slew limit in hand
+# The repair buffers and sizes the scan_en tree up to the limit, and the sign-off, which extracts every net exactly,
+# read one gate's enable pin 2.7% slower than this stage (150.05 against 146.16 ps at SS).
+set routed_slew_margin 5
 source $::env(ROUTED_REPAIR_TCL)
 
 # Check the result, and stop on router violations and wiring faults that signoff/pending does not list
