@@ -748,12 +748,12 @@ Where a cluster is more load than its gate drives within the slew limit, the bui
 Leaf clusters of ungated registers hold at most 32 registers.
 
 The nets of the tree that feed only tree buffers carry the clock across the die, where the wire takes most of each level's delay.
-About 60 such nets are routed on M6 and M7 at double width and spacing, which have about 6 ohm/um, against 19 ohm/um on M5, the layer on which the tree builder estimates clock wires.
+In run r12, 37 such nets are routed on M6 and M7 at double width and spacing, which have about 6 ohm/um, against 19 ohm/um on M5, the layer on which the tree builder estimates clock wires.
 
 Insertion delay
 ---------------
 
-The tree builder balances every register to the deepest branch, so the insertion delay follows from the number of leaf drivers, not from the distance to the pin.
+The tree builder balances every register to the deepest branch, so the insertion delay follows from the levels of the tree and from how the levels above the leaves are built, not from the distance to the pin.
 The split leaves about 2,400 gates and leaf buffers on the tree (about 3,300 with halving alone), and at a fanout of about five a level they take five levels below the middle of the die.
 
 .. list-table:: Latest path at SS, late arrival (layout of commit 03fd21c)
@@ -777,7 +777,8 @@ Midway between early and late arrival, as ``make clock-report`` gives it, this i
 Release 1.1 set a target of 300 ps, which would need two levels fewer.
 Three attempts to reach it are in the record of the clock tree trials of release 1.1: the gates split under one balanced tree, the upper nets at double width and spacing, and fewer leaf drivers through larger leaf clusters, larger tree buffers or fewer gate copies.
 The best was 356 ps, with gate clusters of 32 registers, which keep more hold buffers than their limit.
-The layout of release 1.2 (run r10) reaches 401 ps at SS at the latest register, over this budget, where the layout of release 1.1 reached 365 ps with about as many leaf buffers.
+The builder builds the levels above the leaves either as a tree of its own fanout or, where it judges the tree deep, by joining buffers that lie far apart in twos to fours, which reaches the registers sooner.
+With the leaves aimed at a slew of 60 ps it built the netlist of release 1.2 the first way, and the layout reached 401 ps at SS at the latest register (run r11); with the leaves aimed at 50 ps it builds it the second way, and the layout reaches 341 ps (run r12), where release 1.1 reached 365 ps.
 ``make clock-report`` fails when the latest ``clk`` register arrives later than 300 ps at SS, and the miss is listed until a tree meets it.
 
 With 5% early and late derates, each picosecond of tree that two registers do not share costs about 0.1 ps of setup and of hold.
