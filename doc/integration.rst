@@ -8,8 +8,8 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r11, the
-recorded run of commit 2a10d38 (``runs/r11_record.rst``), and the figures below name that run. Release 1.1's views
+``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r12, the
+recorded run of commit b30aad3 (``runs/r12_record.rst``), and the figures below name that run. Release 1.1's views
 come from run r8 (commit e8c6362) and release 1.0's from run r5 (commit ecf866a), each rebuilt by ``make signoff`` at
 its commit.
 
@@ -67,7 +67,7 @@ Supply
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um across the whole die.
 Feed them from above at points spread over the block, not from its edges.
-Run r11 of release 1.2 drew 387.2 mW on the bench's workload at TT, as the sign-off's power report splits it:
+Run r12 of release 1.2 drew 387.1 mW on the bench's workload at TT, as the sign-off's power report splits it:
 
 .. list-table::
    :header-rows: 1
@@ -80,11 +80,11 @@ Run r11 of release 1.2 drew 387.2 mW on the bench's workload at TT, as the sign-
    * - Macros, their Liberty power
      - 151.4
    * - Clock tree and clock gates
-     - 16.5
+     - 16.7
    * - Registers
-     - 22.5
+     - 22.4
    * - Combinational logic
-     - 32.8
+     - 32.5
 
 The macro views are typical only, so both macro rows are estimates, and glitch power is left out.
 
@@ -98,24 +98,24 @@ times its own registers against that arrival and does not add the block's insert
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Clock arrival at the registers (run r11)
+   * - Clock arrival at the registers (run r12)
      - SS (ps)
      - FF (ps)
    * - ``clk``, mean
-     - 385
-     - 272
+     - 319
+     - 227
    * - ``clk``, port registers, mean
-     - 384
-     - 274
+     - 317
+     - 227
    * - ``ring_clk``, mean
-     - 191
-     - 130
+     - 181
+     - 116
 
-The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 17.0 ps of the mean at SS.
+The arrivals are midway between early and late, from ``make clock-report``. The port registers of ``clk`` are those of the stream ports, the first stage of the main reset synchronizer and the last flop of each scan chain on ``clk``, all within 19.9 ps of the mean at SS.
 
 ``clk`` and ``ring_clk`` are asynchronous to each other.
 
-Inside the block, the sign-off of run r11 gives a worst setup slack of +32.7 ps at SS and a worst hold slack of +6.0 ps
+Inside the block, the sign-off of run r12 gives a worst setup slack of +27.4 ps at SS and a worst hold slack of +6.9 ps
 at FF, over both modes. The timing models keep only the port arcs, so check hold across the block's edge in the
 parent's flat timing with ``final.v`` and ``final.spef`` as well.
 
@@ -123,7 +123,7 @@ Latency
 =======
 
 The requirements bound two latencies at the farthest bank.
-The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r11 (``make farthest-banks``).
+The farthest banks are those whose farthest macro lies farthest from the centre of the south port registers in the routed design: buffer bank 0 (291 um) and table bank 7 (431 um) in run r12 (``make farthest-banks``).
 The testbench's ``latency`` run directs a lone chunk to both and prints the figures, which the engine also keeps in ``BUFFER_LATENCY`` and ``PROBE_LATENCY``.
 
 .. list-table::
@@ -137,19 +137,19 @@ The testbench's ``latency`` run directs a lone chunk to both and prints the figu
    * - Buffer read, bank 0, RTL
      - 9
      - 6
-     - r11, testbench in Verilator
+     - r12, testbench in Verilator
    * - Buffer read, bank 0, routed netlist
      - 9
      - 6
-     - r11, sign-off gate simulation
+     - r12, sign-off gate simulation
    * - Table probe, bank 7, RTL
      - 9
      - 6
-     - r11, testbench in Verilator
+     - r12, testbench in Verilator
    * - Table probe, bank 7, routed netlist
      - 9
      - 6
-     - r11, sign-off gate simulation
+     - r12, sign-off gate simulation
 
 The gate simulation of the routed netlist printed these lines from each of its four start states (three random and all ones)::
 

@@ -187,7 +187,7 @@ setting and changes nothing else that the layout reads. The first try, at the co
      - 33.3 ps
    * - SRAM clock lead at SS, least, mean, most
      - 33, 56, 96 ps
-     - 13.9, 35.2, 52.7 ps
+     - 23.8, 53.9, 69.7 ps
      - about 60 ps
    * - hold buffers, all classes
      - 6,301
