@@ -159,13 +159,14 @@ gates broke the skew limit.
 Whole flow with the slew aim at 50 ps
 -------------------------------------
 
-A clone of commit c0a7cc0 (which adds the route stage's finishing step below) rebuilt every stage from the tree on
-from r11's placed database, at 6 threads, with ``CTS_MAX_SLEW=50`` given to make; commit 5cba8ae makes that the flow's
-setting and changes nothing else that the layout reads. The first try, at the commit before, is the first item:
+A clone of commit c0a7cc0 rebuilt every stage from the tree on from r11's placed database, at 6 threads, with
+``CTS_MAX_SLEW=50`` given to make; commit 5cba8ae makes that the flow's setting and changes nothing else that the
+layout reads.
 
-- The route stage first stopped on one ring of wire on a ``scan_en`` leaf net, which ``detailed_route`` left with no
-  rule marker. The router's finishing step opens such rings; the route stage now calls it (``tools/README.rst``,
-  section Last step of detailed routing) and counts the router's report of the wiring that it saves.
+- A first try at the commit before c0a7cc0 stopped at the route stage on one ring of wire on a ``scan_en`` leaf net,
+  which detailed routing left with no rule marker. The router's finishing step opens such rings; from c0a7cc0 on the
+  route stage calls it (tools notes, section Last step of detailed routing) and counts the router's report of the
+  wiring that it saves.
 - Then every stage passed its routing check, with 0 router violations and 0 wiring faults.
 - The routed repair in functional mode ended at +25.4 ps of setup by the flow's reading (r11's flow: +27.5 ps), and
   the hold stage at FF at +7.03 ps.
@@ -202,4 +203,6 @@ setting and changes nothing else that the layout reads. The first try, at the co
      - 1,658, 452
      - 2,000 for the first
 
-The trial's layout is the one that the flow of commit 5cba8ae builds; run r12 records it.
+The trial's layout is the one that the flow of commit 5cba8ae builds. Commit b30aad3 then keeps 5% of each slew
+limit in hand in the shift-mode repair, which changes the last two routed stages (5,962 hold buffers, insertion the
+same), and run r12 records that layout (``r12_record.rst`` gives why).
