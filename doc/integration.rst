@@ -8,8 +8,9 @@ the chip around it. The ports, formats and rules of operation are in the interfa
 Views
 =====
 
-``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from run r12, the
-recorded run of commit b30aad3 (``runs/r12_record.rst``), and the figures below name that run. Release 1.1's views
+``make signoff`` writes the views into ``build/kudu_dde/views``. Those of release 1.2 come from its release run r13
+at commit a94e05d (``runs/r13_release.rst``), which rebuilt the layout of the recorded run r12 (commit b30aad3) byte
+for byte, and the figures below name run r12. Release 1.1's views
 come from run r8 (commit e8c6362) and release 1.0's from run r5 (commit ecf866a), each rebuilt by ``make signoff`` at
 its commit.
 

@@ -163,6 +163,16 @@ compares against.
      - 0
      - 19,871
      - 478.8 x 239.2
+   * - r13_release
+     - a94e05d
+     - clean checkout, ``make signoff``, whole sign-off under the release bars, r12's layout byte for byte
+     - +25.4
+     - 0
+     - +7.1 (sign-off +6.9)
+     - 0
+     - 0
+     - 19,871
+     - 478.8 x 239.2
 
 The trials of r3 (T, F and V1 to V3) are in its record, and those of release 1.1 (A to H4, pw1 and k1 to k7) in
 ``r6_clock_trials.rst``, and those of the layout of release 1.2 (B, L1, F1 to F3, L2, M2 to M5 and D) in
